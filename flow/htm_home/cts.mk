@@ -1,8 +1,9 @@
 # Clock tree
 
-# LVT buffers of one size and LVT gates, as in the bank. The banks' clock pins are sinks of the
-# tree; the top's registers are balanced against them by the builder, and the crossing paths
-# are timed through each bank's timing view, which holds the bank's own tree.
+# LVT buffers of one size and LVT gates, as in the bank. The banks' clock pins are off the net
+# while the builder works; after it, the top's registers are balanced and the banks get a tree
+# of their own, timed against the bank's insertion delay from its timing view
+# (flow/htm_home/clock_balance.tcl). The crossing paths are timed through the views.
 export PRE_CTS_TCL = flow/htm_home/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 

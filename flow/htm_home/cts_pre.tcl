@@ -11,3 +11,17 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 941 "$swapped inferred clock gates swapped to ICGx2_ASAP7_75t_L"
+
+# The banks' clock pins leave the net during the tree. With them on it, the builder balanced
+# each bank's pin, with the bank's insertion delay, against the gates' clock pins, and the
+# registers behind the gates came out up to 280 ps apart (run top 7). The banks get a tree of
+# their own after it (flow/htm_home/clock_balance.tcl).
+set taken 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    incr taken
+  }
+}
+utl::info FLW 943 "$taken bank clock pins taken off the clock net"
+

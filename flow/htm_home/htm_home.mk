@@ -22,7 +22,7 @@ floorplan-home: synth-home
 place-home: floorplan-home
 	$(call stage,htm_home,place,$(home_place_inputs),do-place)
 
-home_cts_inputs = build/htm_home/place.stamp flow/htm_home/cts.mk flow/htm_home/cts_pre.tcl \
+home_cts_inputs = build/htm_home/place.stamp flow/htm_home/cts.mk flow/htm_home/cts_pre.tcl flow/htm_home/clock_balance.tcl \
 	flow/htm_home/cts_post.tcl flow/htm_home/flow.sdc flow/htm_home/parasitics.tcl constraints/htm_home/func.sdc
 home_grt_inputs = build/htm_home/cts.stamp flow/htm_home/route.mk flow/htm_home/parasitics.tcl
 
