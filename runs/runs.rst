@@ -142,6 +142,16 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - 0 router markers; the kit's deck clean on the windows run
      - 3,402, 56.4%; IR 0.34%
      - :doc:`bank_07_signoff`
+   * - bank 8
+     - as bank 7; ``SLEW_MARGIN = 15``
+     - placement to GDS, Vt-swap ECO, views; ``signoff run``: SIGNOFF PASS
+     - +10.7 (sign-off)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0 router markers; the kit's deck clean on the windows run
+     - 3,400, 56%; IR 0.30%
+     - :doc:`bank_08_slew`
    * - top 1 (grid, stand-in bank)
      - not applicable
      - floorplan and IR analysis of the top grid
