@@ -52,6 +52,7 @@ module htm_home_arrival #(
   logic [4:0]  slot_q;
   logic [31:0] slot_select_q;
   logic [31:0] marks_q;
+  logic        from_younger_q;
   logic [1:0][1:0] write_index;
   logic [1:0]  queued;
 
@@ -78,12 +79,15 @@ module htm_home_arrival #(
       slot_q <= rsp_slot;
       slot_select_q <= 32'd1 << rsp_slot;
       marks_q <= rsp_marks;
+      from_younger_q <= rsp_marks != 32'd0;
     end
   end
 
   // Status rewrite and table effects
   assign is_nack = status_q == ST_NACK_CONFLICT | status_q == ST_NACK_SIGNATURE;
-  assign from_younger = marks_q != 32'd0;
+  // The test for any mark is taken beside the bank's pins as the marks arrive, so the
+  // rewrite and the table effects start from a flop and not from a 32-input OR
+  assign from_younger = from_younger_q;
   assign slot_bit = slot_select_q;
 
   // A slot retired by its core in this cycle keeps its NACK, so its commit cannot be

@@ -49,9 +49,12 @@ module htm_home_port (
   logic [15:0] req_requester;
   logic [15:0] entry0_requester;
   logic [15:0] entry1_requester;
+  logic        enter0;
 
   // Age that a request on this slot compares with in the next cycle: an open in this
-  // cycle gives the opener's age, an open slot its stored age, and a free slot the own age
+  // cycle gives the opener's age, an open slot its stored age, and a free slot the own age.
+  // The opens of this cycle are folded into the open-slot test as one sum of products, so
+  // the stored-age select and the open-slot test are followed by one AND-OR level only.
   function automatic logic [15:0] lookup(input logic [4:0] slot, input logic [31:0] select,
                                          input logic [15:0] own, input logic [31:0] open,
                                          input logic [511:0] ages, input logic [1:0] opened,
@@ -59,23 +62,23 @@ module htm_home_port (
                                          input logic [1:0][15:0] opened_age);
     logic [31:0] open_select;
     logic [15:0] stored;
+    logic        stored_hit;
+    logic        opened1;
+    logic        opened0;
+    logic        opened_any;
     open_select = open & select;
-
-    // The stored age is selected only for an open slot, so the select and the test for
-    // an open slot run side by side, and only one gate level follows them
     stored = '0;
     for (int s = 0; s < 32; s++) begin
       stored = stored | (ages[s * 16 +: 16] & {16{open_select[s]}});
     end
-    stored = stored | (own & {16{open_select == 32'd0}});
-
-    if (opened[1] & opened_slot[1] == slot) begin
-      return opened_age[1];
-    end
-    if (opened[0] & opened_slot[0] == slot) begin
-      return opened_age[0];
-    end
-    return stored;
+    stored_hit = open_select != 32'd0;
+    opened1 = opened[1] & opened_slot[1] == slot;
+    opened0 = opened[0] & opened_slot[0] == slot & ~opened1;
+    opened_any = opened1 | opened0;
+    return (stored & {16{~opened_any}})
+         | (own & {16{~stored_hit & ~opened_any}})
+         | (opened_age[1] & {16{opened1}})
+         | (opened_age[0] & {16{opened0}});
   endfunction
 
   // The same for a waiting request, whose age already holds unless its slot opens or frees
@@ -146,9 +149,12 @@ module htm_home_port (
   assign entry1_requester = follow(entry1_q[60:56], select1_q[39:8], entry1_q[55:40], requester1_q,
                                    slots_freeing, open_valid, open_slot, open_age);
 
+  // The looked-up age of an entering request comes in at the last select before the flop
+  assign enter0 = load0 & count_q != 2'd2;
+
   always_ff @(posedge clk) begin
     if (load0 | open_valid != 2'd0 | slots_freeing != 32'd0) begin
-      requester0_q <= load0 ? ((count_q == 2'd2) ? entry1_requester : req_requester) : entry0_requester;
+      requester0_q <= enter0 ? req_requester : (load0 ? entry1_requester : entry0_requester);
     end
   end
 

@@ -74,6 +74,8 @@ module htm_home_reg_core (
   logic [31:0]  wdata_q;
   logic [31:0]  rdata_q;
   logic [31:0]  read_value;
+  logic [18:0]  read_select;
+  logic [18:0]  read_select_q;
   logic [1:0]   wait_q;
   logic         array_step_q;
   logic         array_read_q;
@@ -103,6 +105,16 @@ module htm_home_reg_core (
   logic         write_array_addr;
   logic         write_array_lo;
   logic         write_array_hi;
+
+  // Count plus one, each bit from its own test of the bits below, so synthesis does not
+  // build a ripple carry
+  function automatic logic [15:0] increment(input logic [15:0] value);
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = value[i] ^ (&(value | ~16'((1 << i) - 1)));
+    end
+    return result;
+  endfunction
 
   htm_sync #(.WIDTH(1)) u_sync (
     .clk      (clk),
@@ -192,33 +204,53 @@ module htm_home_reg_core (
   assign mbist_check = state_q == CHECK & addr_q == A_MBIST_CTRL;
   assign mbist_end = mbist_busy_q & ~mbist_start_q & mbist_settle_q == 3'd0 & mbist_done == 8'hff & all_clear;
 
-  // Register reads
+  // Register reads. The read select is decoded one-hot from the held address as the access
+  // is taken, with no bit set for a write, so the read in EXECUTE is one AND-OR level from
+  // registers. The held address is stable while the request is high, so it may be decoded
+  // ahead of the flops that start_access enables.
   always_comb begin
-    case (addr_q)
-      A_CONTROL: read_value = {24'd0, control_q};
-      A_STATUS: read_value = {28'd0, array_refused_q, mbist_busy_q, slot_busy, all_clear};
-      A_MBIST_CTRL: read_value = {30'd0, mbist_refused_q, mbist_busy_q};
-      A_MBIST_RESULT: read_value = {16'd0, mbist_fail, mbist_done};
-      A_SLOTS_OPEN: read_value = slots_open;
-      A_SLOTS_RETIRING: read_value = slots_retiring;
-      A_SLOTS_OVERFLOWED: read_value = slots_overflowed;
-      A_SLOTS_MARKED: read_value = slots_marked;
-      A_ARRAY_ADDR: read_value = {17'd0, array_addr_q};
-      A_ARRAY_DATA_LO: read_value = array_lo_q;
-      A_ARRAY_DATA_HI: read_value = array_hi_q;
-      default: begin
-        if (addr_q[5:3] == 3'b010) begin
-          read_value = ecc_counts[addr_q[2:0] * 32 +: 32];
-        end else begin
-          read_value = '0;
-        end
-      end
-    endcase
+    for (int b = 0; b < 8; b++) begin
+      read_select[11 + b] = hold_addr == {3'b010, 3'(b)};
+    end
+    read_select[0] = hold_addr == A_CONTROL;
+    read_select[1] = hold_addr == A_STATUS;
+    read_select[2] = hold_addr == A_MBIST_CTRL;
+    read_select[3] = hold_addr == A_MBIST_RESULT;
+    read_select[4] = hold_addr == A_SLOTS_OPEN;
+    read_select[5] = hold_addr == A_SLOTS_RETIRING;
+    read_select[6] = hold_addr == A_SLOTS_OVERFLOWED;
+    read_select[7] = hold_addr == A_SLOTS_MARKED;
+    read_select[8] = hold_addr == A_ARRAY_ADDR;
+    read_select[9] = hold_addr == A_ARRAY_DATA_LO;
+    read_select[10] = hold_addr == A_ARRAY_DATA_HI;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_access) begin
+      read_select_q <= hold_write ? 19'd0 : read_select;
+    end
+  end
+
+  always_comb begin
+    read_value = {24'd0, control_q} & {32{read_select_q[0]}};
+    read_value = read_value | ({28'd0, array_refused_q, mbist_busy_q, slot_busy, all_clear} & {32{read_select_q[1]}});
+    read_value = read_value | ({30'd0, mbist_refused_q, mbist_busy_q} & {32{read_select_q[2]}});
+    read_value = read_value | ({16'd0, mbist_fail, mbist_done} & {32{read_select_q[3]}});
+    read_value = read_value | (slots_open & {32{read_select_q[4]}});
+    read_value = read_value | (slots_retiring & {32{read_select_q[5]}});
+    read_value = read_value | (slots_overflowed & {32{read_select_q[6]}});
+    read_value = read_value | (slots_marked & {32{read_select_q[7]}});
+    read_value = read_value | ({17'd0, array_addr_q} & {32{read_select_q[8]}});
+    read_value = read_value | (array_lo_q & {32{read_select_q[9]}});
+    read_value = read_value | (array_hi_q & {32{read_select_q[10]}});
+    for (int b = 0; b < 8; b++) begin
+      read_value = read_value | (ecc_counts[b * 32 +: 32] & {32{read_select_q[11 + b]}});
+    end
   end
 
   always_ff @(posedge clk) begin
     if (state_q == EXECUTE) begin
-      rdata_q <= write_q ? 32'd0 : read_value;
+      rdata_q <= read_value;
     end
   end
 
@@ -311,22 +343,32 @@ module htm_home_reg_core (
     end
   end
 
-  // ECC counters, saturating, cleared by any write
+  // ECC counters, saturating, cleared by any write. Each keeps a flag for its top value,
+  // set as the count steps to it, so the clock gate's enable is not a 16-input compare
+  // of the count behind the increment.
   for (genvar b = 0; b < 8; b++) begin : g_ecc
     logic [15:0] corrected_q;
     logic [15:0] uncorrectable_q;
+    logic        corrected_full_q;
+    logic        uncorrectable_full_q;
+    logic        corrected_step;
+    logic        uncorrectable_step;
 
     assign ecc_clear[b] = state_q == EXECUTE & write_q & addr_q == {3'b010, 3'(b)};
+    assign corrected_step = ecc_corrected[b] & ~corrected_full_q;
+    assign uncorrectable_step = ecc_uncorrectable[b] & ~uncorrectable_full_q;
 
     always_ff @(posedge clk) begin
-      if (reset | ecc_clear[b] | (ecc_corrected[b] & corrected_q != 16'hffff)) begin
-        corrected_q <= (reset | ecc_clear[b]) ? 16'd0 : corrected_q + 16'd1;
+      if (reset | ecc_clear[b] | corrected_step) begin
+        corrected_q <= (reset | ecc_clear[b]) ? 16'd0 : increment(corrected_q);
+        corrected_full_q <= ~(reset | ecc_clear[b]) & corrected_q == 16'hfffe;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (reset | ecc_clear[b] | (ecc_uncorrectable[b] & uncorrectable_q != 16'hffff)) begin
-        uncorrectable_q <= (reset | ecc_clear[b]) ? 16'd0 : uncorrectable_q + 16'd1;
+      if (reset | ecc_clear[b] | uncorrectable_step) begin
+        uncorrectable_q <= (reset | ecc_clear[b]) ? 16'd0 : increment(uncorrectable_q);
+        uncorrectable_full_q <= ~(reset | ecc_clear[b]) & uncorrectable_q == 16'hfffe;
       end
     end
 
