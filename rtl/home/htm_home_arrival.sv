@@ -108,7 +108,7 @@ module htm_home_arrival #(
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [2:0][41:0] entry_q;
     logic [2:0][2:0]  entry_status_q;
-    logic [1:0]       read_q;
+    logic [2:0]       read_q;
     logic [1:0]       write_q;
     logic [1:0]       count_q;
     logic [1:0]       count_next;
@@ -118,6 +118,7 @@ module htm_home_arrival #(
     logic             pop;
     logic             rewrite_here;
     logic [2:0]       head_status;
+    logic [41:0]      head_entry;
 
     assign capture = rsp_valid & rsp_port == 1'(p);
     assign pop = source_taken[p];
@@ -149,7 +150,7 @@ module htm_home_arrival #(
 
     always_ff @(posedge clk) begin
       if (reset | capture | pop) begin
-        read_q <= (reset | (pop & read_q == 2'd2)) ? 2'd0 : read_q + 2'(pop);
+        read_q <= reset ? 3'b001 : (pop ? {read_q[1:0], read_q[2]} : read_q);
         write_q <= (reset | (capture & write_q == 2'd2)) ? 2'd0 : write_q + 2'(capture);
         count_q <= count_next;
       end
@@ -163,14 +164,24 @@ module htm_home_arrival #(
       end
     end
 
+    // The read pointer is one-hot, so the head reaches the response select through one
+    // AND-OR level from flops and no decode
+    always_comb begin
+      head_entry = '0;
+      head_status = '0;
+      for (int e = 0; e < 3; e++) begin
+        head_entry = head_entry | (entry_q[e] & {42{read_q[e]}});
+        head_status = head_status | (entry_status_q[e] & {3{read_q[e]}});
+      end
+    end
+
     // A head that arrived in the last cycle is rewritten in the response select, after the
     // choice, since the rewrite comes from the table late in the cycle.
-    assign head_status = entry_status_q[read_q];
-    assign source_rewrite[p] = rewrite_here & read_q == fresh_index_q;
+    assign source_rewrite[p] = rewrite_here & (read_q & (3'd1 << fresh_index_q)) != 3'd0;
 
     assign source_valid[p] = offered_q;
     assign queued[p] = count_q != 2'd0;
-    assign source_word[p] = {head_status, entry_q[read_q], BANK};
+    assign source_word[p] = {head_status, head_entry, BANK};
 
     // The credit leaves from a register, because the pop follows rsp_ready, an input with
     // 440 ps of the cycle spent outside, and the bank pin lies a long wire away.

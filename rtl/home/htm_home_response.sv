@@ -20,8 +20,7 @@ module htm_home_response #(
 
   logic               reset;
   logic [SOURCES-1:0] first_q;
-  logic [SOURCES-1:0] upper;
-  logic [SOURCES-1:0] candidates;
+  logic [SOURCES-1:0][SOURCES-1:0] ahead;
   logic [SOURCES-1:0] chosen;
   logic [47:0]        chosen_word;
   logic               chosen_rewrite;
@@ -32,14 +31,25 @@ module htm_home_response #(
   assign reset = ~rst_n;
   assign free = ~valid_q | rsp_ready;
 
-  // first_q has ones from the source after the last winner upward
-  assign upper = source_valid & first_q;
-  assign candidates = (upper != '0) ? upper : source_valid;
+  // first_q has ones from the source after the last winner upward. The sources that come
+  // ahead of each source follow from first_q alone, so each choice is one test of the valid
+  // bits against a mask that is ready early, with no select of candidates before it.
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j < i) begin
+          ahead[i][j] = first_q[j] | ~first_q[i];
+        end else if (j > i) begin
+          ahead[i][j] = first_q[j] & ~first_q[i];
+        end else begin
+          ahead[i][j] = 1'b0;
+        end
+      end
+    end
+  end
 
-  // Lowest candidate, each bit from its own test of the bits below, so the choice is not
-  // a carry chain before it fans out to the 48 data bits of every source
   for (genvar i = 0; i < SOURCES; i++) begin : g_chosen
-    assign chosen[i] = candidates[i] & (candidates & SOURCES'((1 << i) - 1)) == '0;
+    assign chosen[i] = source_valid[i] & (source_valid & ahead[i]) == '0;
   end
 
   assign source_taken = free ? chosen : '0;

@@ -91,6 +91,10 @@ module htm_home_table (
   check_t            check1;
   logic [1:0]        retire_op;
   logic [7:0]        wait_limit_q;
+  logic              limit_set_q;
+  logic              limit_change;
+  logic              limit_zero;
+  logic [7:0]        limit_less_one;
   logic [1:0]        opens;
   logic [1:0]        retires;
   logic [1:0]        closes;
@@ -243,11 +247,15 @@ module htm_home_table (
   assign older[0] = (check_op[0] == OP_EVICT) ? 32'd0 : row[0];
   assign older[1] = (check_op[1] == OP_EVICT) ? 32'd0 : row[1];
 
-  // The wait limit is copied beside the slots, so that their 32 compares do not wait for the
-  // wire from the register block in the west band. A write takes effect one cycle later.
+  // The wait limit is copied beside the slots. A write takes effect one cycle later.
+  assign limit_change = reset | wait_limit_q != wait_limit;
+  assign limit_zero = wait_limit == 8'd0;
+  assign limit_less_one = wait_limit - 8'd1;
+
   always_ff @(posedge clk) begin
-    if (reset | wait_limit_q != wait_limit) begin
+    if (limit_change) begin
       wait_limit_q <= wait_limit;
+      limit_set_q <= wait_limit != 8'd0;
     end
   end
 
@@ -260,6 +268,9 @@ module htm_home_table (
     logic [7:0]  swept_q;
     logic [7:0]  swept_in;
     logic [7:0]  wait_q;
+    logic        at_limit_q;
+    logic        at_limit_next;
+    logic        wait_step;
     logic        pending_q;
     logic        pending_next;
     logic        failed_q;
@@ -278,7 +289,6 @@ module htm_home_table (
     logic        decided;
     logic        entering;
     logic        stays;
-    logic        at_limit;
     logic        wait_clear;
 
     assign hit[0] = advance[0] & check_slot_select[0][s];
@@ -377,19 +387,30 @@ module htm_home_table (
 
     // NACKs caused by younger slots since the last grant. The count stops at the limit,
     // and a limit of 0 counts nothing and aborts nobody.
-    assign at_limit = wait_q >= wait_limit_q;
     assign wait_clear = bank_grant[s] | state_next != OPEN;
+    assign wait_step = bank_wait_nack[s] & ~at_limit_q;
 
     always_ff @(posedge clk) begin
-      if (reset | (wait_clear & wait_q != 8'd0) | (bank_wait_nack[s] & ~at_limit)) begin
+      if (reset | (wait_clear & wait_q != 8'd0) | wait_step) begin
         wait_q <= (reset | wait_clear) ? 8'd0 : wait_q + 8'd1;
+      end
+    end
+
+    // at_limit_q is wait_q >= wait_limit_q, taken from the next count and the next limit,
+    // so the status rewrite at arrival reads a flop and not an 8-bit compare
+    assign at_limit_next = (reset | wait_clear) ? limit_zero
+                           : (wait_step ? (limit_zero | wait_q >= limit_less_one) : wait_q >= wait_limit);
+
+    always_ff @(posedge clk) begin
+      if (limit_change | wait_clear | wait_step) begin
+        at_limit_q <= at_limit_next;
       end
     end
 
     // Status rewrite at arrival, for open and aborted slots. The arrival stage leaves out a
     // slot that its core retires in this cycle (retire_take).
     assign abort_on_nack[s] = state_q[0] & marked_q;
-    assign abort_on_wait_nack[s] = state_q[0] & at_limit & wait_limit_q != 8'd0;
+    assign abort_on_wait_nack[s] = state_q[0] & at_limit_q & limit_set_q;
 
     // Row of the slots older than each requester
     assign own_row0[s] = ~check_slot_select[0][s] & is_older(age_q, 5'(s), check_requester_age[0], check_slot[0]);
@@ -408,6 +429,7 @@ module htm_home_table (
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(bank_abort[s] && committed_q));
+        assert (at_limit_q == (wait_q >= wait_limit_q));
       end
     end
 

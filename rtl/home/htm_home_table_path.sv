@@ -34,12 +34,15 @@ module htm_home_table_path #(
 
   logic                   reset;
   logic [DEPTH*49-1:0]    queue;
+  logic [DEPTH-1:0]       failed;
   logic [POINTER-1:0]     read_q;
   logic [POINTER-1:0]     write_q;
   logic [COUNT-1:0]       count_q;
   logic [COUNT-1:0]       count_next;
   logic [DELAY-2:0]       token_q;
   logic [COUNT-1:0]       ripe_q;
+  logic [COUNT-1:0]       ripe_next;
+  logic                   ripe_any_q;
   logic                   room_q;
   logic                   pop;
   logic [48:0]            head;
@@ -58,9 +61,10 @@ module htm_home_table_path #(
     end
 
     assign queue[i * 49 +: 49] = entry_q;
+    assign failed[i] = commit_failed[entry_q[44:40]];
   end
 
-  assign pop = source_taken & ripe_q != '0;
+  assign pop = source_taken & ripe_any_q;
   assign count_next = count_q + COUNT'(enter) - COUNT'(pop);
 
   always_ff @(posedge clk) begin
@@ -78,9 +82,13 @@ module htm_home_table_path #(
     end
   end
 
+  // The response select's round robin reads a flop of its own for any ripe answer
+  assign ripe_next = reset ? '0 : ripe_q + COUNT'(token_q[DELAY-2]) - COUNT'(pop);
+
   always_ff @(posedge clk) begin
     if (reset | token_q[DELAY-2] | pop) begin
-      ripe_q <= reset ? '0 : ripe_q + COUNT'(token_q[DELAY-2]) - COUNT'(pop);
+      ripe_q <= ripe_next;
+      ripe_any_q <= ripe_next != '0;
     end
   end
 
@@ -93,17 +101,18 @@ module htm_home_table_path #(
 
   assign room = room_q;
 
-  // Commit decision as the answer leaves
+  // Commit decision as the answer leaves. Each entry looks up its own slot's flag, so the
+  // flag select does not wait for the head select.
   assign head = queue[read_q * 49 +: 49];
   assign head_slot = head[44:40];
-  assign source_valid = ripe_q != '0;
+  assign source_valid = ripe_any_q;
   assign decide_valid = pop & head[48];
   assign decide_slot = head_slot;
 
   always_comb begin
     source_word = head[47:0];
     if (head[48]) begin
-      source_word[47:45] = commit_failed[head_slot] ? ST_ABORTED : ST_COMMITTED;
+      source_word[47:45] = failed[read_q] ? ST_ABORTED : ST_COMMITTED;
     end
   end
 
