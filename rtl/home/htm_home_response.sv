@@ -20,7 +20,7 @@ module htm_home_response #(
 
   logic               reset;
   logic [SOURCES-1:0] first_q;
-  logic [SOURCES-1:0][SOURCES-1:0] ahead;
+  logic [SOURCES*SOURCES-1:0] ahead;
   logic [SOURCES-1:0] chosen;
   logic [47:0]        chosen_word;
   logic               chosen_rewrite;
@@ -38,18 +38,18 @@ module htm_home_response #(
     for (int i = 0; i < SOURCES; i++) begin
       for (int j = 0; j < SOURCES; j++) begin
         if (j < i) begin
-          ahead[i][j] = first_q[j] | ~first_q[i];
+          ahead[i * SOURCES + j] = first_q[j] | ~first_q[i];
         end else if (j > i) begin
-          ahead[i][j] = first_q[j] & ~first_q[i];
+          ahead[i * SOURCES + j] = first_q[j] & ~first_q[i];
         end else begin
-          ahead[i][j] = 1'b0;
+          ahead[i * SOURCES + j] = 1'b0;
         end
       end
     end
   end
 
   for (genvar i = 0; i < SOURCES; i++) begin : g_chosen
-    assign chosen[i] = source_valid[i] & (source_valid & ahead[i]) == '0;
+    assign chosen[i] = source_valid[i] & (source_valid & ahead[i * SOURCES +: SOURCES]) == '0;
   end
 
   assign source_taken = free ? chosen : '0;
