@@ -103,6 +103,8 @@ module htm_home_table (
   logic [1:0][31:0]  row;
   logic [31:0]       own_row0;
   logic [31:0]       base_row1;
+  logic [31:0]       opens0;
+  logic              row1_patch;
 
   // Serial-number order: a is older than b when (b - a) mod 2^16 lies in [1, 2^15),
   // and of two equal ages the lower slot is older. In the same half of the circle that
@@ -243,7 +245,8 @@ module htm_home_table (
   // so a slot that port 1 opens in this cycle can never be a holder for port 0's request.
   // When port 0 opens port 1's slot, both requesters have port 0's age and the same row.
   assign row[0] = own_row0;
-  assign row[1] = open_patch ? own_row0 : base_row1;
+  assign row1_patch = advance[0] & (check_slot_select[0] & check_slot_select[1] & opens0) != 32'd0;
+  assign row[1] = row1_patch ? own_row0 : base_row1;
   assign older[0] = (check_op[0] == OP_EVICT) ? 32'd0 : row[0];
   assign older[1] = (check_op[1] == OP_EVICT) ? 32'd0 : row[1];
 
@@ -282,6 +285,9 @@ module htm_home_table (
     logic        committed_q;
     logic [1:0]  hit;
     logic [1:0]  take_hit;
+    check_t      local0;
+    check_t      local1;
+    logic [1:0]  seen1;
     logic        open_slot;
     logic        retire;
     logic        close;
@@ -295,10 +301,27 @@ module htm_home_table (
     assign hit[1] = advance[1] & check_slot_select[1][s];
     assign take_hit[0] = table_take[0] & check_slot_select[0][s];
     assign take_hit[1] = table_take[1] & check_slot_select[1][s];
-    assign open_slot = (hit[0] & opens[0]) | (hit[1] & opens[1]);
-    assign retire = (take_hit[0] & retires[0]) | (take_hit[1] & retires[1]);
-    assign close = (take_hit[0] & closes[0]) | (take_hit[1] & closes[1]);
-    assign commit = (take_hit[0] & commits[0]) | (take_hit[1] & commits[1]);
+    // Both checks again from this slot's own state, with port 0's effect on port 1 patched
+    // in here. A head's select picks exactly this slot, so the slot's own effects do not
+    // wait for the 32-way state select.
+    assign local0 = check(check_op[0], state_q);
+
+    always_comb begin
+      seen1 = state_q;
+      if (hit[0] & local0.opens) begin
+        seen1 = OPEN;
+      end
+      if (take_hit[0] & (local0.retires | local0.closes)) begin
+        seen1 = RETIRING;
+      end
+    end
+
+    assign local1 = check(check_op[1], seen1);
+    assign open_slot = (hit[0] & local0.opens) | (hit[1] & local1.opens);
+    assign retire = (take_hit[0] & local0.retires) | (take_hit[1] & local1.retires);
+    assign close = (take_hit[0] & local0.closes) | (take_hit[1] & local1.closes);
+    assign commit = (take_hit[0] & local0.commits) | (take_hit[1] & local1.commits);
+    assign opens0[s] = local0.opens;
     assign decided = (decide_valid[0] & decide_slot[0] == 5'(s)) | (decide_valid[1] & decide_slot[1] == 5'(s));
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -374,7 +397,7 @@ module htm_home_table (
 
     always_ff @(posedge clk) begin
       if (open_slot) begin
-        age_q <= (hit[1] & opens[1]) ? check_age[1] : check_age[0];
+        age_q <= (hit[1] & local1.opens) ? check_age[1] : check_age[0];
       end
     end
 
@@ -415,7 +438,7 @@ module htm_home_table (
     // Row of the slots older than each requester
     assign own_row0[s] = ~check_slot_select[0][s] & is_older(age_q, 5'(s), check_requester_age[0], check_slot[0]);
     assign base_row1[s] = ~check_slot_select[1][s]
-                          & ((check0.opens & check_slot_select[0][s])
+                          & ((local0.opens & check_slot_select[0][s])
                              ? port0_older : is_older(age_q, 5'(s), check_requester_age[1], check_slot[1]));
 
     // The settle window must cover the path from a retire to the last bank decision made
