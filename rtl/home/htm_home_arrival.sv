@@ -46,9 +46,10 @@ module htm_home_arrival #(
 
   logic        reset;
   logic        fresh_q;
+  logic        fresh_nack_q;
+  logic        fresh_grant_q;
   logic        fresh_port_q;
   logic [1:0]  fresh_index_q;
-  logic [2:0]  status_q;
   logic [4:0]  slot_q;
   logic [31:0] slot_select_q;
   logic [31:0] marks_q;
@@ -56,7 +57,7 @@ module htm_home_arrival #(
   logic [1:0][1:0] write_index;
   logic [1:0]  queued;
 
-  logic        is_nack;
+  logic        rsp_nack;
   logic        from_younger;
   logic        retired_now;
   logic        rewrite;
@@ -64,10 +65,15 @@ module htm_home_arrival #(
 
   assign reset = ~rst_n;
 
-  // The response that arrived last, for the table effects
+  // The response that arrived last, for the table effects. Its status is decoded as it
+  // arrives, so the rewrite and the effects start from flops.
+  assign rsp_nack = rsp_status == ST_NACK_CONFLICT | rsp_status == ST_NACK_SIGNATURE;
+
   always_ff @(posedge clk) begin
     if (reset | rsp_valid | fresh_q) begin
       fresh_q <= ~reset & rsp_valid;
+      fresh_nack_q <= ~reset & rsp_valid & rsp_nack;
+      fresh_grant_q <= ~reset & rsp_valid & rsp_status == ST_GRANT;
     end
   end
 
@@ -75,7 +81,6 @@ module htm_home_arrival #(
     if (rsp_valid) begin
       fresh_port_q <= rsp_port;
       fresh_index_q <= write_index[rsp_port];
-      status_q <= rsp_status;
       slot_q <= rsp_slot;
       slot_select_q <= 32'd1 << rsp_slot;
       marks_q <= rsp_marks;
@@ -83,10 +88,9 @@ module htm_home_arrival #(
     end
   end
 
-  // Status rewrite and table effects
-  assign is_nack = status_q == ST_NACK_CONFLICT | status_q == ST_NACK_SIGNATURE;
-  // The test for any mark is taken beside the bank's pins as the marks arrive, so the
-  // rewrite and the table effects start from a flop and not from a 32-input OR
+  // Status rewrite and table effects. The test for any mark is taken beside the bank's
+  // pins as the marks arrive, so the rewrite and the effects start from a flop and not
+  // from a 32-input OR.
   assign from_younger = from_younger_q;
   assign slot_bit = slot_select_q;
 
@@ -95,14 +99,14 @@ module htm_home_arrival #(
   // open or aborted slot retires or closes it, so the op alone tells. The slot compare
   // is done here from registers, so the port's take comes in at the last gate.
   assign retired_now = (retire_take[0] & slot_q == retire_slot[0]) | (retire_take[1] & slot_q == retire_slot[1]);
-  assign rewrite = fresh_q & is_nack & ~retired_now
+  assign rewrite = fresh_nack_q & ~retired_now
                    & ((abort_on_nack & slot_select_q) != 32'd0
                       | (from_younger & (abort_on_wait_nack & slot_select_q) != 32'd0));
 
   assign effect_abort = rewrite ? slot_bit : 32'd0;
-  assign effect_marks = (fresh_q & is_nack & ~rewrite) ? marks_q : 32'd0;
-  assign effect_grant = (fresh_q & status_q == ST_GRANT) ? slot_bit : 32'd0;
-  assign effect_wait_nack = (fresh_q & is_nack & ~rewrite & from_younger) ? slot_bit : 32'd0;
+  assign effect_marks = (fresh_nack_q & ~rewrite) ? marks_q : 32'd0;
+  assign effect_grant = fresh_grant_q ? slot_bit : 32'd0;
+  assign effect_wait_nack = (fresh_nack_q & ~rewrite & from_younger) ? slot_bit : 32'd0;
 
   // Response queues, one per port
   for (genvar p = 0; p < 2; p++) begin : g_port
