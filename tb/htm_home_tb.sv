@@ -2188,6 +2188,80 @@ module htm_home_tb;
       recycle();
     endtask
 
+    // Takes a given free slot for a directed test
+    task claim_slot(int slot);
+      if (model.state[slot] != SLOT_FREE) fail($sformatf("slot %0d not free for a directed test", slot));
+      slots_used[slot] = 1'b1;
+      pulse_count[slot] = 0;
+    endtask
+
+    // S1, a limit lowered under a running count: every slot but the younger one counts two
+    // NACKs against a limit of 4, then the limit drops to 2, and the next NACK of each slot
+    // must be its abort. The younger slot is tested in a second pass.
+    task wait_limit_lowered();
+      bit [34:0] moved;
+      bit [15:0] age;
+      int status;
+      int younger;
+      for (int pass = 0; pass < 2; pass++) begin
+        reg_write_word(R_CONTROL, 32'd4);
+        recycle();
+        younger = (pass == 0) ? SLOTS - 1 : 0;
+        age = new_age();
+        claim_slot(younger);
+        open_slot(younger, age + 16'd50);
+        overflow_slot(younger, 1'b1, moved);
+        for (int s = 0; s < SLOTS; s++) begin
+          if (s == younger || (pass == 1 && s != SLOTS - 1)) continue;
+          claim_slot(s);
+          open_slot(s, age);
+          for (int i = 0; i < 2; i++) begin
+            single(s % 2, OP_WRITE, s, age, moved, status);
+            if (status != ST_NACK_SIGNATURE)
+              fail($sformatf("slot %0d, NACK %0d of 2 under limit 4 answered %s", s, i + 1, status < 0 ? "nothing" : status_name(3'(status))));
+          end
+        end
+        reg_write_word(R_CONTROL, 32'd2);
+        for (int s = 0; s < SLOTS; s++) begin
+          if (s == younger || (pass == 1 && s != SLOTS - 1)) continue;
+          single(s % 2, OP_WRITE, s, age, moved, status);
+          if (status != ST_ABORTED)
+            fail($sformatf("slot %0d at a count of 2 after the limit fell to 2 answered %s, expected aborted", s, status < 0 ? "nothing" : status_name(3'(status))));
+        end
+      end
+    endtask
+
+    // S1, a grant clears the count: under a limit of 2 a slot gets NACK, grant, NACK, NACK,
+    // grant for a grant from each bank in turn, and none of those NACKs may be its abort
+    task wait_count_grants();
+      bit [34:0] moved;
+      bit [15:0] age;
+      int status;
+      int younger;
+      int waiter;
+      reg_write_word(R_CONTROL, 32'd2);
+      recycle();
+      take_slot(younger);
+      take_slot(waiter);
+      age = new_age();
+      open_slot(younger, age + 16'd50);
+      overflow_slot(younger, 1'b1, moved);
+      open_slot(waiter, age);
+      for (int b = 0; b < BANKS; b++) begin
+        for (int step = 0; step < 5; step++) begin
+          if (step == 1 || step == 4) begin
+            single(waiter % 2, OP_READ, waiter, age, fresh_line(b, 5), status);
+            if (status != ST_GRANT)
+              fail($sformatf("grant from bank %0d, step %0d, answered %s", b, step, status < 0 ? "nothing" : status_name(3'(status))));
+          end else begin
+            single(waiter % 2, OP_WRITE, waiter, age, moved, status);
+            if (status != ST_NACK_SIGNATURE)
+              fail($sformatf("NACK after a grant from bank %0d, step %0d, answered %s, expected nack_signature", b, step, status < 0 ? "nothing" : status_name(3'(status))));
+          end
+        end
+      end
+    endtask
+
     task test_review();
       int y;
       int r;
@@ -2289,6 +2363,8 @@ module htm_home_tb;
       foreach (handles[i]) if (result_status.exists(handles[i]) && result_status[handles[i]] == ST_NACK_SIGNATURE) nack_count++;
       if (nack_count != 4096) fail($sformatf("wait limit off: %0d of 4096 writes answered nack_signature", nack_count));
       if (pulse_count[z] != 0) fail("waiter aborted with the wait limit disabled");
+      wait_limit_lowered();
+      wait_count_grants();
       reg_write_word(R_CONTROL, CONTROL_RESET);
       recycle();
 
