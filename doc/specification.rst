@@ -314,10 +314,11 @@ specification), its 16-bit age, flags for overflowed, marked, commit pending
 and commit failed, a wait counter, and a mask of the banks that have swept it.
 
 Both port heads are checked in one cycle, port 0 first, and port 1 sees port
-0's effect on the same slot. For each request the table compares the
-requester's age with the stored age of every other slot as 16-bit serial
-numbers, ties going to the lower slot, and sends the row of older slots with
-the request. A slot that port 0 opens in the same cycle is compared with port
+0's effect on the same slot. Each slot also repeats both checks from its own
+state, so its own changes do not wait for the select of the head's slot state.
+For each request the table compares the requester's age with the stored age of
+every other slot as 16-bit serial numbers, ties going to the lower slot, and
+sends the row of older slots with the request. A slot that port 0 opens in the same cycle is compared with port
 1's requester directly. The ``retiring`` and ``overflowed`` vectors reach all
 banks through one register, which placement copies beside each column.
 
@@ -350,14 +351,20 @@ abort of the requester in its queue entry. Each response channel takes the
 queue heads of its port and the table's answer queue in round-robin order into
 its output register. The round robin reads a copy of each queue's valid bit, a
 flop of its own beside the select, so that the queue counts above the columns
-reach only their own queues.
+reach only their own queues. The sources that come ahead of each source follow
+from the round robin's register alone, so each choice is a single test of the
+valid bits against a mask. The test for any mark in a response is taken as the
+response arrives and kept beside the marks, so the rewrite and the table effects
+start from flops.
 
 The wait counter of a slot counts the NACKs caused by younger slots (those
 whose response carries marks) since the slot's last grant, up to the limit in
 ``CONTROL`` (8 bits, 64 at reset). At the limit the next such NACK aborts the
 waiting slot, and a limit of 0 disables it. A grant or the slot's leaving the
 open state clears the count. The counter breaks wait cycles that run through
-another slice, which marks local to one slice cannot see.
+another slice, which marks local to one slice cannot see. Each slot keeps the
+test of its count against the limit in a flop, set from the next count and the
+next limit, so a NACK's rewrite reads that flop and not an 8-bit compare.
 
 A commit makes the slot retiring at once, but a bank can still abort it on a
 decision made with the old ``retiring`` vector. The commit is therefore answered
@@ -867,21 +874,21 @@ the slow corner and +19.1 ps of hold at the fast corner after the tree.
 
 These remain open.
 
-* With the bank's timing views the top places at -154.5 ps at the slow
-  corner (run top 7); its worst paths stay inside the bands. Without them it
-  placed at -88.3 ps (run top 6b), against
-  -358.9 ps for the RTL of run top 5a in the same 42 um band and -587 ps in the
-  20 um band (run top 4). The route registers' room is a register and each
-  column decides its own load, the port stage keeps each request's requester
-  age, and the older row uses a tree compare, so the cycle-1 paths of run top
-  5a no longer cross the band twice. The worst paths now run from the port pins
-  into the requester-age lookup, through the register read select, and through
-  the response select's data choice. The bank was an abstract without a timing
-  view, so paths into and out of the banks are not timed.
+* The top misses its placement target of -56 ps at the slow corner. With the
+  bank's timing views of run bank 7 its best placement is at -194.9 ps, TNS
+  -8,074 ps, with 45 endpoints below -56 ps (run top 8d). The RTL of run top 7
+  placed the same way gives -212.7 ps and 230 endpoints below -56 ps (run top
+  8), and -154.5 ps over the views of run bank 6 (run top 7). The marks OR, the
+  register read select, the ECC counters, the wait-limit compare and the table
+  check no longer lead. The worst paths now run through the response select,
+  whose choice fans out to the queue heads above the bank columns, from
+  ``rsp0_ready`` into the queues, from the port pins into the requester-age
+  lookup, and through the arrival rewrite's trip to the table and back. Each of
+  these moves with the placement: the response select alone ranged from -83 ps
+  to -385 ps between runs of nearly the same RTL (runs top 8b and 8c).
 * The first top RTL had 64,149 cells against 12,000 planned and a limit of
-  24,000 (run top 2). The present top synthesizes to 35,723 cells (run top 6b),
-  32,630 without buffers and ties, above the planned 24,000 and within the
-  size bar of 36,000.
+  24,000 (run top 2). The present top synthesizes to 33,604 cells (run top 8d),
+  above the planned 24,000 and within the size bar of 36,000.
 * At partial load (one port busy in 25% of cycles) the bank's standard cells
   take 46.2% of their full-load power, against at most 40% (``make power`` on
   the final bank of run bank 7; 46.8% on run bank 6): the root gate is open in 85% of the

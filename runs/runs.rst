@@ -262,3 +262,83 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not routed
      - 7,580 um2 of standard cells after the tree, 54,043 cells
      - :doc:`home_07_full_pass`
+   * - top 8
+     - top 7 (commit faebf6a), bank views of run bank 7
+     - synthesis (35,723 cells) and placement on the bank's abstract and its slow and fast views of run bank 7; two threads
+     - -212.7
+     - -40,631
+     - +17.5 (slow corner)
+     - 53.8% of global placement tiles over the estimate, inflation 41.0%; not routed
+     - not routed
+     - 6,346 um2 of standard cells
+     - :doc:`home_08_placement`
+   * - top 8a
+     - any-mark flop, one-hot register read select, ECC counter top flags, folded requester lookup (commit c49e050)
+     - synthesis (34,792 cells) and placement on the bank's abstract and its slow and fast views of run bank 7; two threads
+     - -192.1
+     - -53,085
+     - +14.2 (slow corner)
+     - 49.4% of global placement tiles over the estimate, inflation 23.7%; not routed
+     - not routed
+     - 6,337 um2 of standard cells
+     - :doc:`home_08_placement`
+   * - top 8b
+     - top 8a with the registered wait-limit test, response select masks, one-hot queue read pointers (commits 386a2d4, 7fc607a)
+     - synthesis (33,501 cells) and placement on the bank's abstract and its slow and fast views of run bank 7; two threads
+     - -309.4
+     - -10,273
+     - +13.9 (slow corner)
+     - 48.6% of global placement tiles over the estimate, inflation 29.2%; not routed
+     - not routed
+     - 6,174 um2 of standard cells
+     - :doc:`home_08_placement`
+   * - top 8c
+     - top 8b with both table checks repeated at each slot (commit 9ef463b)
+     - synthesis (33,894 cells) and placement on the bank's abstract and its slow and fast views of run bank 7; two threads
+     - -385.0
+     - -42,896
+     - +14.2 (slow corner)
+     - 53.6% of global placement tiles over the estimate, inflation 34.7%; not routed
+     - not routed
+     - 6,406 um2 of standard cells
+     - :doc:`home_08_placement`
+   * - top 8d
+     - top 8c with the arrival status flags (commit 9d7cd8f)
+     - synthesis (33,604 cells) and placement on the bank's abstract and its slow and fast views of run bank 7; two threads
+     - -194.9
+     - -8,074
+     - +17.4 (slow corner)
+     - 58.8% of global placement tiles over the estimate, inflation 44.2%; not routed
+     - not routed
+     - 6,323 um2 of standard cells
+     - :doc:`home_08_placement`
+   * - top 8e
+     - top 8b with the arrival status flags only (RTL not landed)
+     - synthesis (33,871 cells) and placement on the bank's abstract and its slow and fast views of run bank 7; two threads
+     - -306.0
+     - -65,381
+     - +9.8 (slow corner)
+     - 54.3% of global placement tiles over the estimate, inflation 26.5%; not routed
+     - not routed
+     - 6,406 um2 of standard cells
+     - :doc:`home_08_placement`
+   * - top 8f
+     - top 8d with the pop at the last gate of the queues' valid copies (RTL not landed: worse than top 8d)
+     - synthesis (34,447 cells) and placement on the bank's abstract and its slow and fast views of run bank 7; two threads
+     - -223.8
+     - -10,283
+     - +13.0 (slow corner)
+     - 47.6% of global placement tiles over the estimate, inflation 39.6%; not routed
+     - not routed
+     - 6,442 um2 of standard cells
+     - :doc:`home_08_placement`
+   * - top 8g
+     - top 8d with the bench's new checks (commit 6fd8427), the same netlist placed again
+     - synthesis (33,604 cells, netlist identical to top 8d) and placement on the bank's abstract and its slow and fast views of run bank 7; two threads
+     - -194.9
+     - -8,074
+     - +17.4 (slow corner)
+     - 58.8% of global placement tiles over the estimate, inflation 44.2%; not routed
+     - not routed
+     - 6,323 um2 of standard cells
+     - :doc:`home_08_placement`
