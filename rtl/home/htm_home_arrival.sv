@@ -46,16 +46,18 @@ module htm_home_arrival #(
 
   logic        reset;
   logic        fresh_q;
+  logic        fresh_nack_q;
+  logic        fresh_grant_q;
   logic        fresh_port_q;
   logic [1:0]  fresh_index_q;
-  logic [2:0]  status_q;
   logic [4:0]  slot_q;
   logic [31:0] slot_select_q;
   logic [31:0] marks_q;
+  logic        from_younger_q;
   logic [1:0][1:0] write_index;
   logic [1:0]  queued;
 
-  logic        is_nack;
+  logic        rsp_nack;
   logic        from_younger;
   logic        retired_now;
   logic        rewrite;
@@ -63,10 +65,15 @@ module htm_home_arrival #(
 
   assign reset = ~rst_n;
 
-  // The response that arrived last, for the table effects
+  // The response that arrived last, for the table effects. Its status is decoded as it
+  // arrives, so the rewrite and the effects start from flops.
+  assign rsp_nack = rsp_status == ST_NACK_CONFLICT | rsp_status == ST_NACK_SIGNATURE;
+
   always_ff @(posedge clk) begin
     if (reset | rsp_valid | fresh_q) begin
       fresh_q <= ~reset & rsp_valid;
+      fresh_nack_q <= ~reset & rsp_valid & rsp_nack;
+      fresh_grant_q <= ~reset & rsp_valid & rsp_status == ST_GRANT;
     end
   end
 
@@ -74,16 +81,17 @@ module htm_home_arrival #(
     if (rsp_valid) begin
       fresh_port_q <= rsp_port;
       fresh_index_q <= write_index[rsp_port];
-      status_q <= rsp_status;
       slot_q <= rsp_slot;
       slot_select_q <= 32'd1 << rsp_slot;
       marks_q <= rsp_marks;
+      from_younger_q <= rsp_marks != 32'd0;
     end
   end
 
-  // Status rewrite and table effects
-  assign is_nack = status_q == ST_NACK_CONFLICT | status_q == ST_NACK_SIGNATURE;
-  assign from_younger = marks_q != 32'd0;
+  // Status rewrite and table effects. The test for any mark is taken beside the bank's
+  // pins as the marks arrive, so the rewrite and the effects start from a flop and not
+  // from a 32-input OR.
+  assign from_younger = from_younger_q;
   assign slot_bit = slot_select_q;
 
   // A slot retired by its core in this cycle keeps its NACK, so its commit cannot be
@@ -91,20 +99,20 @@ module htm_home_arrival #(
   // open or aborted slot retires or closes it, so the op alone tells. The slot compare
   // is done here from registers, so the port's take comes in at the last gate.
   assign retired_now = (retire_take[0] & slot_q == retire_slot[0]) | (retire_take[1] & slot_q == retire_slot[1]);
-  assign rewrite = fresh_q & is_nack & ~retired_now
+  assign rewrite = fresh_nack_q & ~retired_now
                    & ((abort_on_nack & slot_select_q) != 32'd0
                       | (from_younger & (abort_on_wait_nack & slot_select_q) != 32'd0));
 
   assign effect_abort = rewrite ? slot_bit : 32'd0;
-  assign effect_marks = (fresh_q & is_nack & ~rewrite) ? marks_q : 32'd0;
-  assign effect_grant = (fresh_q & status_q == ST_GRANT) ? slot_bit : 32'd0;
-  assign effect_wait_nack = (fresh_q & is_nack & ~rewrite & from_younger) ? slot_bit : 32'd0;
+  assign effect_marks = (fresh_nack_q & ~rewrite) ? marks_q : 32'd0;
+  assign effect_grant = fresh_grant_q ? slot_bit : 32'd0;
+  assign effect_wait_nack = (fresh_nack_q & ~rewrite & from_younger) ? slot_bit : 32'd0;
 
   // Response queues, one per port
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [2:0][41:0] entry_q;
     logic [2:0][2:0]  entry_status_q;
-    logic [1:0]       read_q;
+    logic [2:0]       read_q;
     logic [1:0]       write_q;
     logic [1:0]       count_q;
     logic [1:0]       count_next;
@@ -114,6 +122,7 @@ module htm_home_arrival #(
     logic             pop;
     logic             rewrite_here;
     logic [2:0]       head_status;
+    logic [41:0]      head_entry;
 
     assign capture = rsp_valid & rsp_port == 1'(p);
     assign pop = source_taken[p];
@@ -145,7 +154,7 @@ module htm_home_arrival #(
 
     always_ff @(posedge clk) begin
       if (reset | capture | pop) begin
-        read_q <= (reset | (pop & read_q == 2'd2)) ? 2'd0 : read_q + 2'(pop);
+        read_q <= reset ? 3'b001 : (pop ? {read_q[1:0], read_q[2]} : read_q);
         write_q <= (reset | (capture & write_q == 2'd2)) ? 2'd0 : write_q + 2'(capture);
         count_q <= count_next;
       end
@@ -159,14 +168,24 @@ module htm_home_arrival #(
       end
     end
 
+    // The read pointer is one-hot, so the head reaches the response select through one
+    // AND-OR level from flops and no decode
+    always_comb begin
+      head_entry = '0;
+      head_status = '0;
+      for (int e = 0; e < 3; e++) begin
+        head_entry = head_entry | (entry_q[e] & {42{read_q[e]}});
+        head_status = head_status | (entry_status_q[e] & {3{read_q[e]}});
+      end
+    end
+
     // A head that arrived in the last cycle is rewritten in the response select, after the
     // choice, since the rewrite comes from the table late in the cycle.
-    assign head_status = entry_status_q[read_q];
-    assign source_rewrite[p] = rewrite_here & read_q == fresh_index_q;
+    assign source_rewrite[p] = rewrite_here & (read_q & (3'd1 << fresh_index_q)) != 3'd0;
 
     assign source_valid[p] = offered_q;
     assign queued[p] = count_q != 2'd0;
-    assign source_word[p] = {head_status, entry_q[read_q], BANK};
+    assign source_word[p] = {head_status, head_entry, BANK};
 
     // The credit leaves from a register, because the pop follows rsp_ready, an input with
     // 440 ps of the cycle spent outside, and the bank pin lies a long wire away.

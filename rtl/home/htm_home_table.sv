@@ -91,6 +91,10 @@ module htm_home_table (
   check_t            check1;
   logic [1:0]        retire_op;
   logic [7:0]        wait_limit_q;
+  logic              limit_set_q;
+  logic              limit_change;
+  logic              limit_zero;
+  logic [7:0]        limit_less_one;
   logic [1:0]        opens;
   logic [1:0]        retires;
   logic [1:0]        closes;
@@ -99,6 +103,8 @@ module htm_home_table (
   logic [1:0][31:0]  row;
   logic [31:0]       own_row0;
   logic [31:0]       base_row1;
+  logic [31:0]       opens0;
+  logic              row1_patch;
 
   // Serial-number order: a is older than b when (b - a) mod 2^16 lies in [1, 2^15),
   // and of two equal ages the lower slot is older. In the same half of the circle that
@@ -239,15 +245,20 @@ module htm_home_table (
   // so a slot that port 1 opens in this cycle can never be a holder for port 0's request.
   // When port 0 opens port 1's slot, both requesters have port 0's age and the same row.
   assign row[0] = own_row0;
-  assign row[1] = open_patch ? own_row0 : base_row1;
+  assign row1_patch = advance[0] & (check_slot_select[0] & check_slot_select[1] & opens0) != 32'd0;
+  assign row[1] = row1_patch ? own_row0 : base_row1;
   assign older[0] = (check_op[0] == OP_EVICT) ? 32'd0 : row[0];
   assign older[1] = (check_op[1] == OP_EVICT) ? 32'd0 : row[1];
 
-  // The wait limit is copied beside the slots, so that their 32 compares do not wait for the
-  // wire from the register block in the west band. A write takes effect one cycle later.
+  // The wait limit is copied beside the slots. A write takes effect one cycle later.
+  assign limit_change = reset | wait_limit_q != wait_limit;
+  assign limit_zero = wait_limit == 8'd0;
+  assign limit_less_one = wait_limit - 8'd1;
+
   always_ff @(posedge clk) begin
-    if (reset | wait_limit_q != wait_limit) begin
+    if (limit_change) begin
       wait_limit_q <= wait_limit;
+      limit_set_q <= wait_limit != 8'd0;
     end
   end
 
@@ -260,6 +271,9 @@ module htm_home_table (
     logic [7:0]  swept_q;
     logic [7:0]  swept_in;
     logic [7:0]  wait_q;
+    logic        at_limit_q;
+    logic        at_limit_next;
+    logic        wait_step;
     logic        pending_q;
     logic        pending_next;
     logic        failed_q;
@@ -271,6 +285,9 @@ module htm_home_table (
     logic        committed_q;
     logic [1:0]  hit;
     logic [1:0]  take_hit;
+    check_t      local0;
+    check_t      local1;
+    logic [1:0]  seen1;
     logic        open_slot;
     logic        retire;
     logic        close;
@@ -278,17 +295,33 @@ module htm_home_table (
     logic        decided;
     logic        entering;
     logic        stays;
-    logic        at_limit;
     logic        wait_clear;
 
     assign hit[0] = advance[0] & check_slot_select[0][s];
     assign hit[1] = advance[1] & check_slot_select[1][s];
     assign take_hit[0] = table_take[0] & check_slot_select[0][s];
     assign take_hit[1] = table_take[1] & check_slot_select[1][s];
-    assign open_slot = (hit[0] & opens[0]) | (hit[1] & opens[1]);
-    assign retire = (take_hit[0] & retires[0]) | (take_hit[1] & retires[1]);
-    assign close = (take_hit[0] & closes[0]) | (take_hit[1] & closes[1]);
-    assign commit = (take_hit[0] & commits[0]) | (take_hit[1] & commits[1]);
+    // Both checks again from this slot's own state, with port 0's effect on port 1 patched
+    // in here. A head's select picks exactly this slot, so the slot's own effects do not
+    // wait for the 32-way state select.
+    assign local0 = check(check_op[0], state_q);
+
+    always_comb begin
+      seen1 = state_q;
+      if (hit[0] & local0.opens) begin
+        seen1 = OPEN;
+      end
+      if (take_hit[0] & (local0.retires | local0.closes)) begin
+        seen1 = RETIRING;
+      end
+    end
+
+    assign local1 = check(check_op[1], seen1);
+    assign open_slot = (hit[0] & local0.opens) | (hit[1] & local1.opens);
+    assign retire = (take_hit[0] & local0.retires) | (take_hit[1] & local1.retires);
+    assign close = (take_hit[0] & local0.closes) | (take_hit[1] & local1.closes);
+    assign commit = (take_hit[0] & local0.commits) | (take_hit[1] & local1.commits);
+    assign opens0[s] = local0.opens;
     assign decided = (decide_valid[0] & decide_slot[0] == 5'(s)) | (decide_valid[1] & decide_slot[1] == 5'(s));
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -364,7 +397,7 @@ module htm_home_table (
 
     always_ff @(posedge clk) begin
       if (open_slot) begin
-        age_q <= (hit[1] & opens[1]) ? check_age[1] : check_age[0];
+        age_q <= (hit[1] & local1.opens) ? check_age[1] : check_age[0];
       end
     end
 
@@ -377,24 +410,35 @@ module htm_home_table (
 
     // NACKs caused by younger slots since the last grant. The count stops at the limit,
     // and a limit of 0 counts nothing and aborts nobody.
-    assign at_limit = wait_q >= wait_limit_q;
     assign wait_clear = bank_grant[s] | state_next != OPEN;
+    assign wait_step = bank_wait_nack[s] & ~at_limit_q;
 
     always_ff @(posedge clk) begin
-      if (reset | (wait_clear & wait_q != 8'd0) | (bank_wait_nack[s] & ~at_limit)) begin
+      if (reset | (wait_clear & wait_q != 8'd0) | wait_step) begin
         wait_q <= (reset | wait_clear) ? 8'd0 : wait_q + 8'd1;
+      end
+    end
+
+    // at_limit_q is wait_q >= wait_limit_q, taken from the next count and the next limit,
+    // so the status rewrite at arrival reads a flop and not an 8-bit compare
+    assign at_limit_next = (reset | wait_clear) ? limit_zero
+                           : (wait_step ? (limit_zero | wait_q >= limit_less_one) : wait_q >= wait_limit);
+
+    always_ff @(posedge clk) begin
+      if (limit_change | wait_clear | wait_step) begin
+        at_limit_q <= at_limit_next;
       end
     end
 
     // Status rewrite at arrival, for open and aborted slots. The arrival stage leaves out a
     // slot that its core retires in this cycle (retire_take).
     assign abort_on_nack[s] = state_q[0] & marked_q;
-    assign abort_on_wait_nack[s] = state_q[0] & at_limit & wait_limit_q != 8'd0;
+    assign abort_on_wait_nack[s] = state_q[0] & at_limit_q & limit_set_q;
 
     // Row of the slots older than each requester
     assign own_row0[s] = ~check_slot_select[0][s] & is_older(age_q, 5'(s), check_requester_age[0], check_slot[0]);
     assign base_row1[s] = ~check_slot_select[1][s]
-                          & ((check0.opens & check_slot_select[0][s])
+                          & ((local0.opens & check_slot_select[0][s])
                              ? port0_older : is_older(age_q, 5'(s), check_requester_age[1], check_slot[1]));
 
     // The settle window must cover the path from a retire to the last bank decision made
@@ -408,6 +452,7 @@ module htm_home_table (
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(bank_abort[s] && committed_q));
+        assert (at_limit_q == (wait_q >= wait_limit_q));
       end
     end
 
