@@ -922,28 +922,36 @@ module htm_home (
   assign slot_busy = slots_open != 32'd0 | retiring != 32'd0;
 
   // Bank clock gates. wake is raised a cycle before the bank must sample something new
-  // (a routed request, a change of retiring, an MBIST start or an array access) and
-  // lingers for three more cycles until the bank's own busy state holds its gate open.
-  // It stays high while a response of the bank waits at the top or its credit is on the
-  // way, and from reset until the bank's arrays are clear. A change of the table state is
-  // seen as a difference from the column registers, one cycle before the bank samples them.
+  // (a routed request, a response credit, a change of retiring, an MBIST start or an array
+  // access) and falls as soon as the bank's own busy state can hold its gate open. It stays
+  // high while a request for the bank waits at a port head or in its route registers, while
+  // a request credit is on its way back, while a response of the bank waits at the top, and
+  // from reset until the bank's arrays are clear. A change of retiring wakes every bank for
+  // two edges, one to load the bank's copy and one for its sweep to take the slot on or let
+  // a finished one go. A change of overflowed wakes no bank: the bank loads its copy on every
+  // edge of its gate and reads it only in a decision, a cycle after an edge that was open.
+  logic retiring_update;
+  logic retiring_update_q;
+
+  assign retiring_update = column_retiring_q != retiring;
+
+  always_ff @(posedge clk) begin
+    if (core_reset | retiring_update | retiring_update_q) begin
+      retiring_update_q <= ~core_reset & retiring_update;
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_wake
-    logic       event_now;
-    logic [1:0] linger_q;
+    logic event_now;
 
     assign event_now = (head_valid[0] & head_bank_select[0][b]) | (head_valid[1] & head_bank_select[1][b])
-                       | dispatch_busy[b] | bank_rsp_valid[b] | arrival_pending[b] | column_update
+                       | dispatch_busy[b] | bank_rsp_valid[b] | arrival_pending[b]
+                       | retiring_update | retiring_update_q
                        | quiesce | mbist_busy | ~clear_done_q[b];
 
     always_ff @(posedge clk) begin
-      if (core_reset | event_now | linger_q != 2'd0) begin
-        linger_q <= (core_reset | event_now) ? 2'd3 : linger_q - 2'd1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (core_reset | event_now | (linger_q != 2'd0) != wake_q[b]) begin
-        wake_q[b] <= core_reset | event_now | linger_q != 2'd0;
+      if (core_reset | event_now != wake_q[b]) begin
+        wake_q[b] <= core_reset | event_now;
       end
     end
   end

@@ -7,7 +7,8 @@
 // after an entry leaves, so with three credits a port's queue cannot overflow.
 //
 // The bank sees a credit only while its root clock gate is open, so pending keeps the
-// bank's wake raised while an entry waits or a credit is on its way.
+// bank's wake raised while an entry waits. The credit leaves in the cycle after its entry,
+// which is the cycle that this wake opens.
 module htm_home_arrival #(
   parameter logic [2:0] BANK = 3'd0
 ) (
@@ -186,6 +187,6 @@ module htm_home_arrival #(
     end
   end
 
-  assign pending = queued != 2'd0 | rsp_credit != 2'd0;
+  assign pending = queued != 2'd0;
 
 endmodule
