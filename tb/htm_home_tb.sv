@@ -1780,6 +1780,25 @@ module htm_home_tb;
         else $display("one-bank transaction: slot free again %0d cycles after its commit", cycle - committed_at);
       end
 
+      // The same slot committed twice more, each time with one bank in use since the slot was
+      // freed. Every other bank's gate stays closed from the fall of retiring to its next rise,
+      // so a bank that missed the fall never sweeps the slot again and it is never freed.
+      for (int round = 1; round <= 2; round++) begin
+        longint committed_at;
+        bit reopened;
+        single(0, OP_COMMIT, y, age + 16'(round), '0, status);
+        if (status != ST_COMMITTED) fail($sformatf("one-bank transaction, commit %0d: answered %s", round + 1, status_name(3'(status))));
+        committed_at = cycle;
+        reopened = 1'b0;
+        while (!reopened && cycle - committed_at < 2500) begin
+          single(1, OP_WRITE, y, age + 16'(round + 1), fresh_line(5), status);
+          if (status != ST_NACK_RETIRING) reopened = 1'b1;
+          else wait_cycles(40);
+        end
+        if (!reopened) fail($sformatf("slot of a one-bank transaction not free 2500 cycles after commit %0d", round + 1));
+        else $display("one-bank transaction, commit %0d: slot free again %0d cycles after it", round + 1, cycle - committed_at);
+      end
+
       // responses held back on both channels
       recycle();
       take_slot(y);
