@@ -275,13 +275,28 @@ valid pipeline stage, an active sweep, a victim-buffer entry, an active engine
 or an output pulse) and by its reset. The bank registers ``rst_n`` once behind
 the gate and fans the reset out from that flop.
 
-The top registers ``wake`` for each bank. It is raised by a request for the
-bank at a port head, an entry in the bank's route registers or a request credit
-still owed, a response from the bank or an entry in its response queues, a
-change of ``retiring``, an MBIST run or array access, and a reset until the
-bank's ``clear_done``. It stays high three cycles after the last of these,
-which lets the bank register the event and raise its own ``busy``. Test mode
-opens every gate through its test enable.
+The top registers ``wake`` for each bank, one cycle ahead of the edge on
+which the bank must sample something new, and lowers it as soon as the bank's
+own ``busy`` can hold the gate. It is high while a request for the bank waits
+at a port head or in the bank's route registers, while a request credit is
+still owed, in the cycle of a response from the bank and while one waits in its
+response queues, during an MBIST run or array access, and from a reset until
+the bank's ``clear_done``. A response credit leaves the cycle after its entry,
+and that is the cycle this wake opens. Once a request has entered the bank's
+queue, its ``busy`` takes over.
+
+A change of ``retiring`` raises ``wake`` of every bank for two cycles. The first
+open edge loads the bank's copy, and on the second the sweep takes on a slot
+that started retiring, after which the active sweep keeps the bank busy, or
+lets go of a slot it has finished. Every bank must see both edges of every bit.
+The table frees a slot only when all eight banks report it swept, and a bank
+that never saw the bit fall would still hold the slot as finished at its next
+commit and never sweep it again. A change of ``overflowed`` raises no ``wake``.
+The bank loads its copy on every open edge and reads it only in a decision, and
+the request of that decision kept the gate open on the edge before, so the copy
+is the same as in a bank that is never gated.
+
+Test mode opens every gate through its test enable.
 
 Top
 ---
@@ -717,7 +732,8 @@ been displaced, the model accepts any outcome that it allows.
    * - ``hazards``
      - same-set requests one to three slots apart, both ports on one line, a
        victim looked up at once, commit against a bank abort, retiring
-       requesters, writer mode, a one-bank transaction
+       requesters, writer mode, a one-bank transaction committed three times
+       with the other banks asleep in between
    * - ``review``
      - the cases S1 to S6 of the design review
    * - ``registers``
@@ -883,12 +899,21 @@ These remain open.
   32,630 without buffers and ties, above the planned 24,000 and within the
   size bar of 36,000.
 * At partial load (one port busy in 25% of cycles) the bank's standard cells
-  take 46.2% of their full-load power, against at most 40% (``make power`` on
-  the final bank of run bank 7; 46.8% on run bank 6): the root gate is open in 85% of the
-  partial-load cycles, since ``wake`` lingers three cycles after each event and
-  each bank sees a request every few cycles. Idle is 0.4% at the bank. The
-  gated share is 100% of the bank's flops behind a gate (97.0% behind an
-  inferred gate) and 97.8% at the top (``make check-gating``).
+  take 45.3% of their full-load power, against at most 40% (``make
+  power-bank`` on the final bank of run bank 7 with the activity of the
+  present RTL, record "Power 8: bank wake"; 46.2% with the earlier ``wake``).
+  The root gate is open in 83.9% of the partial-load cycles, and the bank's
+  own ``busy`` holds it in 82.5%, mostly an active sweep (78.7%). The bench's
+  partial run retires a slot about every 56 cycles, and every retire starts a
+  round of 256 rows in every bank, which passes an empty row at one a cycle.
+  ``wake`` alone now opens the gate in 1.4% of the cycles, so no ``wake`` of
+  the top can reach the limit (44.7% with ``wake`` never open beyond
+  ``busy``, an estimate). The limit needs about 12 points less gate time,
+  from a sweep round that passes several empty rows a cycle in the bank, or
+  from a retire that reaches only the banks that took a request of the slot.
+  Idle is 0.4% at the bank. The gated share is 100% of the bank's flops
+  behind a gate (97.0% behind an inferred gate) and 97.8% at the top (``make
+  check-gating``).
 * The second signature hash is the first with its nibbles swapped, so two
   lines on one first row always share the second row, and the second macro
   filters no alias that the first lets through (run record "Mutants at both
