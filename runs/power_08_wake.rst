@@ -107,7 +107,7 @@ rebuilt from each RTL (typical corner, final parasitics):
      - 37.086 mW
      - 0.156 mW, 0.4%
      - 17.141 mW, 46.2% (FAIL)
-   * - e17f991
+   * - e17f991 (ff26867 gives the same)
      - 37.087 mW
      - 0.156 mW, 0.4%
      - 16.807 mW, 45.3% (FAIL)
@@ -128,6 +128,9 @@ about 71.5% of the cycles. Two ways remain, neither built here:
   flops to a top that synthesizes to 35,723 cells against its bar of 36,000.
 
 Function after the change: the bench's 12 runs pass with coverage of 99.8% of
-lines and 99.7% of branches (``signoff run --only bench,coverage``), and the
-four-state run shows no unknown control output in 438,460 checks (``make
-sim-fourstate``).
+lines and 99.7% of branches (``signoff run --only bench,coverage``), the
+mutant check catches 27 of 30 and 15 of 20 in control logic against bars of 26
+and 15 (``signoff run --only mutants``, 26 and 15 before), and the four-state
+run shows no unknown control output in 438,460 checks (``make
+sim-fourstate``). The idle ratio is unchanged, and the partial ratio still
+fails.
