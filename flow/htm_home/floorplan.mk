@@ -7,6 +7,8 @@ export PRE_FLOORPLAN_TCL = flow/htm_home/outline.tcl
 export HOME_CHANNEL = 11.88
 export HOME_NORTH_BAND = 42.0
 export HOME_EDGE = 1.08
+# cell density allowed in the spine between the rows, in percent (flow/htm_home/macros.tcl)
+export HOME_SPINE_DENSITY = 30
 
 # Scan flops replace the plain ones at the floorplan. The synchronizers' flops are found from
 # the RTL's instance paths and stay out of the chains.

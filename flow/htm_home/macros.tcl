@@ -46,3 +46,24 @@ dict for {index inst} $banks {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
+
+# Keep-outs in the channels. Run top 8 put 12,000 cells into the vertical channels between the
+# columns and 10,900 into the spine, against 1,900 in the west band: every horizontal wire from
+# a channel has to run along the spine, and its global route overflowed by 450,000 at grid
+# cells over the banks. The vertical channels take no cells; the spine, which every bank's pins
+# face, takes cells up to HOME_SPINE_DENSITY percent. The west and north bands hold the logic.
+set columns [lsort -unique -integer [lmap inst [dict values $banks] {[$inst getBBox] xMin}]]
+set bottom [lindex [lsort -integer [lmap inst [dict values $banks] {[$inst getBBox] yMin}]] 0]
+set top [lindex [lsort -integer [lmap inst [dict values $banks] {[$inst getBBox] yMax}]] end]
+set width [[[dict get $banks 0] getMaster] getWidth]
+set height [[[dict get $banks 0] getMaster] getHeight]
+set spine_y0 [expr {$bottom + $height}]
+set spine_y1 [expr {$top - $height}]
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  set x0 [expr {$left + $width}]
+  odb::dbBlockage_create $block $x0 $bottom $right $spine_y0
+  odb::dbBlockage_create $block $x0 $spine_y1 $right $top
+}
+set spine [odb::dbBlockage_create $block [lindex $columns 0] $spine_y0 [[$block getCoreArea] xMax] $spine_y1]
+$spine setMaxDensity $::env(HOME_SPINE_DENSITY)
+utl::info FLW 933 [format "keep-outs: vertical channels closed, spine at %s%% density" $::env(HOME_SPINE_DENSITY)]
