@@ -7,8 +7,6 @@ export PRE_FLOORPLAN_TCL = flow/htm_home/outline.tcl
 export HOME_CHANNEL = 11.88
 export HOME_NORTH_BAND = 42.0
 export HOME_EDGE = 1.08
-# cell density allowed in the spine between the rows, in percent (flow/htm_home/macros.tcl)
-export HOME_SPINE_DENSITY = 30
 
 # Scan flops replace the plain ones at the floorplan. The synchronizers' flops are found from
 # the RTL's instance paths and stay out of the chains.
@@ -20,6 +18,8 @@ export IO_PLACER_V = M5
 # Banks: bottom row R0, top row MX, pins facing the spine. Rows stop 2 um short of a bank, so a
 # 12 um channel keeps 8 um of rows for repeaters and the hold buffers on the bank pins.
 export MACRO_PLACEMENT_TCL = flow/htm_home/macros.tcl
+# tap cells under the channels' hard blockages are removed
+export POST_TAPCELL_TCL = flow/htm_home/taps.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

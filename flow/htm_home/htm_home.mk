@@ -7,7 +7,7 @@ BANK_DIR ?= build/htm_bank
 home_floorplan_inputs = build/htm_home/synth.stamp $(BANK_DIR)/htm_bank.lef \
 	flow/htm_home/floorplan.mk flow/htm_home/outline.tcl flow/htm_home/macros.tcl \
 	flow/htm_home/bumps.tcl flow/htm_home/pdn.tcl flow/htm_home/parasitics.tcl \
-	flow/htm_home/flow.sdc flow/common/scan_insert.tcl
+	flow/htm_home/flow.sdc flow/common/scan_insert.tcl flow/htm_home/taps.tcl
 # The top's stages follow the bank's abstract (its LEF), not its timing views: a bank ECO moves
 # the views by a few ps without moving a pin, and sign-off times the top with the views as they
 # are then. The GDS joins at the top's last stage.

@@ -49,9 +49,11 @@ dict for {index inst} $banks {
 
 # Keep-outs in the channels. Run top 8 put 12,000 cells into the vertical channels between the
 # columns and 10,900 into the spine, against 1,900 in the west band: every horizontal wire from
-# a channel has to run along the spine, and its global route overflowed by 450,000 at grid
-# cells over the banks. The vertical channels take no cells; the spine, which every bank's pins
-# face, takes cells up to HOME_SPINE_DENSITY percent. The west and north bands hold the logic.
+# a channel has to run along the spine, and its global route overflowed by 453,549 at grid
+# cells over the banks. The vertical channels take no cells (hard blockages, whose tap cells
+# flow/htm_home/taps.tcl removes). The spine, which every bank's pins face, is left to
+# legalization and repair (a soft blockage): a partial one at 30% density kept global placement
+# out as well, but detailed placement then ran for 24 minutes without an end (run top 9).
 set columns [lsort -unique -integer [lmap inst [dict values $banks] {[$inst getBBox] xMin}]]
 set bottom [lindex [lsort -integer [lmap inst [dict values $banks] {[$inst getBBox] yMin}]] 0]
 set top [lindex [lsort -integer [lmap inst [dict values $banks] {[$inst getBBox] yMax}]] end]
@@ -65,5 +67,5 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
   odb::dbBlockage_create $block $x0 $spine_y1 $right $top
 }
 set spine [odb::dbBlockage_create $block [lindex $columns 0] $spine_y0 [[$block getCoreArea] xMax] $spine_y1]
-$spine setMaxDensity $::env(HOME_SPINE_DENSITY)
-utl::info FLW 933 [format "keep-outs: vertical channels closed, spine at %s%% density" $::env(HOME_SPINE_DENSITY)]
+$spine setSoft
+utl::info FLW 933 "keep-outs: vertical channels closed, the spine soft"
