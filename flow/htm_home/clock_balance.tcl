@@ -2,10 +2,10 @@
 #
 # The tree builder balances the inferred clock gates' clock pins but not the registers behind
 # them: with the banks off the clock net, the top's registers arrived from 536 to 805 ps at SS,
-# the large gated groups earliest (run top 8, CTS trial E1). clock_balance_registers delays
-# each early branch to a common target at the highest cell of the tree where every register
-# below is early, with chains of the tree's own buffer, so that both corners move alike. It only
-# adds delay.
+# the large gated groups earliest (run top 7b, on the placement of run top 7).
+# clock_balance_registers delays each early branch to a common target at the highest cell of
+# the tree where every register below is early, with chains of the tree's own buffer, so that
+# both corners move alike. It only adds delay.
 #
 # The banks' clock pins are taken off the net before the tree (flow/htm_home/cts_pre.tcl), since
 # the builder would balance them against the gates' clock pins. clock_feed_banks gives them a
