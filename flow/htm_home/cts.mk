@@ -13,3 +13,6 @@ export POST_CTS_TCL = flow/htm_home/cts_post.tcl
 export FLOW_SDC = flow/htm_home/flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+# The flow clears DETAIL_PLACEMENT_ARGS before the tree step, so the hook's legalization after
+# repair gets the placement's search window under a name of its own.
+export HOME_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)

@@ -21,7 +21,7 @@ clock_feed_banks clk slow [clock_bank_insertion $bank_view] 22e-12
 # The tree's gate clones load the gates' enable nets again, so slew and load are repaired.
 estimate_parasitics -placement
 repair_design_helper
-detailed_placement
+detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 estimate_parasitics -placement
 
 # Only hold is repaired here. In run top 7 setup repair after the tree ran 30 minutes over 1,634
@@ -29,7 +29,7 @@ estimate_parasitics -placement
 # sees the clock ahead of its registers), and a bound on its iterations did not stop it. The
 # setup miss is the RTL's, found at placement.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
+detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 check_placement
 estimate_parasitics -placement
 utl::info FLW 955 "clk registers after repair: slow [clock_balance::statistics clk slow]; fast [clock_balance::statistics clk fast]"

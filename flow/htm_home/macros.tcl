@@ -47,13 +47,13 @@ dict for {index inst} $banks {
   $inst setPlacementStatus FIRM
 }
 
-# Keep-outs in the channels. Run top 8 put 12,000 cells into the vertical channels between the
+# Keep-outs in the channels. Run top 7b put 12,000 cells into the vertical channels between the
 # columns and 10,900 into the spine, against 1,900 in the west band: every horizontal wire from
 # a channel has to run along the spine, and its global route overflowed by 453,549 at grid
-# cells over the banks. The vertical channels take no cells (hard blockages, whose tap cells
-# flow/htm_home/taps.tcl removes). The spine, which every bank's pins face, is left to
-# legalization and repair (a soft blockage): a partial one at 30% density kept global placement
-# out as well, but detailed placement then ran for 24 minutes without an end (run top 9).
+# cells over the banks. The vertical channels take no cells (hard blockages, whose rows and tap
+# cells flow/htm_home/taps.tcl removes). The spine, which every bank's pins face, stays open:
+# with it closed to global placement (run top 10) the banks' interface logic moved to the
+# north band and placed setup fell to -522 ps, against -239 ps with it open (run top 11).
 set columns [lsort -unique -integer [lmap inst [dict values $banks] {[$inst getBBox] xMin}]]
 set bottom [lindex [lsort -integer [lmap inst [dict values $banks] {[$inst getBBox] yMin}]] 0]
 set top [lindex [lsort -integer [lmap inst [dict values $banks] {[$inst getBBox] yMax}]] end]
@@ -66,6 +66,4 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
   odb::dbBlockage_create $block $x0 $bottom $right $spine_y0
   odb::dbBlockage_create $block $x0 $spine_y1 $right $top
 }
-set spine [odb::dbBlockage_create $block [lindex $columns 0] $spine_y0 [[$block getCoreArea] xMax] $spine_y1]
-$spine setSoft
-utl::info FLW 933 "keep-outs: vertical channels closed, the spine soft"
+utl::info FLW 933 "keep-outs: vertical channels closed, the spine open"
