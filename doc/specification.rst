@@ -890,25 +890,27 @@ the slow corner and +19.1 ps of hold at the fast corner after the tree.
 
 These remain open.
 
-* The top misses its placement target of -56 ps at the slow corner. With the
-  bank's timing views of run bank 7 its best placement is at -194.9 ps, TNS
-  -8,074 ps, with 45 endpoints below -56 ps (run top 8d). The RTL of run top 7
-  placed the same way gives -212.7 ps and 230 endpoints below -56 ps (run top
-  8), and -154.5 ps over the views of run bank 6 (run top 7). The marks OR, the
-  register read select, the ECC counters, the wait-limit compare and the table
-  check no longer lead. The worst paths now run through the response select,
-  whose choice fans out to the queue heads above the bank columns, from
-  ``rsp0_ready`` into the queues, from the port pins into the requester-age
-  lookup, and through the arrival rewrite's trip to the table and back. Each of
-  these moves with the placement: the response select alone ranged from -83 ps
-  to -385 ps between runs of nearly the same RTL (runs top 8b and 8c).
+* The top misses its placement target of -56 ps at the slow corner. On the
+  floorplan of run top 7, with the bank's timing views of run bank 7, its best
+  placement is at -194.9 ps, TNS -8,074 ps, with 45 endpoints below -56 ps (run
+  top 8d); the RTL of run top 7 placed the same way gives -212.7 ps (run top
+  8). The marks OR, the register read select, the ECC counters, the wait-limit
+  compare and the table check no longer lead. With the vertical channels
+  closed to cells, on the present RTL and the views of run bank 8, the
+  placement is at -238.6 ps, TNS -41,986 ps (run top 11): the worst paths run
+  from one slot's ``marked_q`` through the table check into other slots'
+  ``marked_q`` and ``swept_q``, and from a bank's ``rsp_valid`` into the gate
+  enable of the bank's ``wake`` register. After the clock tree, setup is at
+  -478.1 ps (TNS -152,824 ps), led by that ``rsp_valid`` path.
 * The first top RTL had 64,149 cells against 12,000 planned and a limit of
-  24,000 (run top 2). The present top synthesizes to 33,604 cells (run top 8d),
-  above the planned 24,000 and within the size bar of 36,000.
+  24,000 (run top 2). The present top synthesizes to 33,333 cells (run top
+  10; ``signoff`` design figure), above the planned 24,000 and within the size
+  bar of 36,000.
 * At partial load (one port busy in 25% of cycles) the bank's standard cells
   take 45.3% of their full-load power, against at most 40% (``make
-  power-bank`` on the final bank of run bank 7 with the activity of the
-  present RTL, record "Power 8: bank wake"; 46.2% with the earlier ``wake``).
+  power-bank`` on the final banks of runs bank 7 and bank 8 with the activity
+  of the present RTL, record "Power 8: bank wake"; 46.2% with the earlier
+  ``wake``).
   The root gate is open in 83.9% of the partial-load cycles, and the bank's
   own ``busy`` holds it in 82.5%, mostly an active sweep (78.7%). The bench's
   partial run retires a slot about every 56 cycles, and every retire starts a
@@ -926,15 +928,15 @@ These remain open.
   filters no alias that the first lets through (run record "Mutants at both
   levels", third round). The bench kills 26 of 30 mutants and 14 of 20 in
   control logic at the bank, and 26 of 30 and 15 of 20 at the top.
-* The bank of run bank 7 still has long nets behind placement buffers whose
-  slew is up to 1 ps over the 0.32 ns limit at SS and 13 ps at FF; the ECO
-  swaps drivers to SLVT but cannot give them a larger size without new wires.
-* The top's clock tree balances the banks' clock pins with the top's
-  registers and leaves out each bank's own 298 ps (SS) insertion delay, so
-  hold repair put 9,736 buffers on the paths into the banks, and the top's
-  global route then did not converge (run top 7). Feeding the banks from the
-  clock port turned the skew the other way (4,602 hold endpoints). The banks'
-  pins need the top's register latency less the banks' own.
+* The top has no routed layout. Its clock tree is balanced (run top 7b) and
+  its vertical channels hold no cells, but its global route overflows: by
+  197,637 in a short route of run top 10 and 415,500 in run top 11, mostly at
+  grid cells over the banks, where the router finds no capacity on M7 either,
+  although the bank's abstract obstructs M1 to M6 only (the router's M7
+  resources are the same share of the die as M3's). Every wire between the
+  spine, which the banks' pins face, and the north band then has to use the
+  channels or cross a bank on a blocked layer. The cause of the missing M7
+  capacity is not found (records "Top 7b and 9" and "Top 10 and 11").
 * The top grid's IR drop of 1.40% VDD and 1.55% VSS against 2.0% is an
-  estimate on the floorplan (run top 1); the bank's sign-off drop is 0.25%
-  against 0.4% (run bank 6).
+  estimate on the floorplan (run top 1); the bank's sign-off drop is 0.30%
+  against 0.4% (run bank 8).

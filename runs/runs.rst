@@ -352,3 +352,43 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not routed
      - 6,323 um2 of standard cells
      - :doc:`home_08_placement`
+   * - top 7b
+     - top 7 (commit 9b78e94), bank views of run bank 7
+     - clock tree trials on the placement of run top 7: banks off the tree, registers balanced, banks on a tree of their own; hold repair; short global route
+     - not recorded
+     - not recorded
+     - hold repair: 5,298 buffers (9,736 in top 7)
+     - 453,549 in a short global route (cells in the vertical channels)
+     - not routed
+     - register arrival at SS 644 to 808 ps, p10 to p90 727 to 746 ps
+     - :doc:`home_09_clock_channels`
+   * - top 9
+     - top 7 (commit 9b78e94), bank views of run bank 8
+     - floorplan with the channels closed and the spine at 30% density; detailed placement stopped after 24 minutes
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not routed
+     - global placement: 34,769 cells in the north band, 2,748 in the spine, 1,494 in the west band
+     - :doc:`home_09_clock_channels`
+   * - top 10
+     - merge of top 8d and the bank wake rules (commit 444800c), bank views of run bank 8
+     - placement with the channels closed and the spine soft; clock tree with balancing and hold repair (5,862 buffers); global route stopped at extra iteration 8
+     - -522.0 placed
+     - -20,313 placed
+     - after the tree: clean (hold repair to 15 ps)
+     - 197,637 in a short global route
+     - not routed
+     - 6,600 um2 of standard cells placed
+     - :doc:`home_10_spine`
+   * - top 11
+     - as top 10
+     - placement with the channels closed and the spine open; clock tree with balancing and hold repair (6,848 buffers); global route stopped at extra iteration 6
+     - -238.6 placed; -478.1 after the tree
+     - -41,986 placed; -152,824 after the tree
+     - +13.7 (FF, after the tree)
+     - 415,500 in a short global route
+     - not routed
+     - 7,697 um2 of standard cells after the tree, 51,445 cells
+     - :doc:`home_10_spine`

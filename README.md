@@ -9,7 +9,7 @@ signatures per bank. It is built in ASAP7 at 900 MHz as one top level,
 `htm_home`, over eight copies of one hardened bank partition, `htm_bank`, with
 six `fakeram_256x64` macros in each bank (48 in all).
 
-![The bank partition routed, run bank 7](runs/bank_07_final.png)
+![The bank partition routed, run bank 8](runs/bank_08_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and every outcome where requests meet in
@@ -19,35 +19,36 @@ ports, registers and every outcome where requests meet in
 ## Targets and results
 
 Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
-figures are from run bank 7, built by the RTL and scripts of commit 306c550
-(`runs/signoff.csv` holds its sign-off figures); the top's are from run top 7,
-on the top RTL of commit 9b78e94. Figures that rest on the typical-only SRAM
-view are estimates.
+figures are from run bank 8, built by the RTL and scripts of commit 05fffee
+(`runs/signoff.csv` holds its sign-off figures); the top's are from runs top
+10 and 11, on the RTL of commit 444800c and the scripts of commit 3533e37.
+Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | at least 1.95 requests per cycle | 1.983 | bench `workload` |
 | request to response without contention | at most 12 cycles | 10 | bench `latency` |
-| bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -26.7 ps at global route in bank 7) | bank 6, bank 7 |
-| top setup at SS after placement | no worse than -56 ps | -154.5 ps with the bank's timing views, **not met** (-88.3 ps without them) | top 7, top 6b |
-| bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.2 ps SS / +8.2 ps FF (after the Vt-swap ECO) | bank 7, `signoff run` |
-| top setup / hold | 0 at SS and FF | **not reached**: -489 ps after the tree, no routed layout | top 7 |
-| bank size | about 22,000 placed instances | 23,865 placed, 19,602 at synthesis | bank 7 |
-| top size | 12,000 planned, 24,000 limit | 35,723 cells at synthesis, **over the plan** (size bar 36,000 met) | top 6b |
-| bank utilization | 53% at the start | 52.9% on the floorplan, 56.4% routed | bank 7, `make check-utilization` |
-| top channels | at most 12 um | 11.88 um; outline 587.30 x 293.76 um | top 7 |
-| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.34% (sign-off); top 1.40% VDD, 1.55% VSS on the floorplan (estimate) | bank 7, top 1 |
-| SLVT cells | at most 35% | bank 1.0%, top 0.4% after the tree | bank 7, top 7, `make check-vt` |
+| bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
+| top setup at SS after placement | no worse than -56 ps | -238.6 ps, **not met** (-194.9 ps on the earlier floorplan, run top 8d) | top 11, top 8d |
+| bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
+| top setup / hold | 0 at SS and FF | **not reached**: -478.1 ps setup at SS and +13.7 ps hold at FF after the tree, no routed layout | top 11 |
+| bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
+| top size | 12,000 planned, 24,000 limit | 33,333 cells at synthesis, **over the plan** (size bar 36,000 met) | top 10 |
+| bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
+| top channels | at most 12 um | 11.88 um; outline 587.30 x 293.76 um; the vertical channels hold no cells | top 11 |
+| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.40% VDD, 1.55% VSS on the floorplan (estimate) | bank 8, top 1 |
+| SLVT cells | at most 35% | bank 1.2%, top 0.4% after the tree | bank 8, top 11, `make check-vt` |
 | gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.8% | `make check-gating` |
-| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **46.2%, not met** (run bank 7); top 10.4% and 29.5% (placement estimate) | `make power` |
-| full-load power, bank | (3 mW per enabled SRAM) | 37.30 mW, 33.41 mW of it in the SRAMs | bank 7, `signoff run` |
+| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); the top not measured on a final layout | `make power` |
+| full-load power, bank | (3 mW per enabled SRAM) | 37.30 mW, 33.41 mW of it in the SRAMs | bank 8, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and the final bank netlist | bench `registers`, `signoff` gatesim |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
-| scan shift | every chain shifts | bank: chains of 1,740 and 1,741 flops pass on the final netlist; top: all 19 chains pass on a placed top of run top 6 | `make sim-scan-bank`, `make sim-scan-home` |
+| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7; top: all 19 chains pass on a placed top of run top 6 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | bank 26 and 14, top 26 and 15 | [function_mutants](runs/function_mutants.rst) |
+| mutants | 26 of 30 and 14 of 20 | bank 26 and 14, top 27 and 15 (present RTL; bank in run bank 8's sign-off) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
-| sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF OPEN, 26 checks passed and electrical open in `signoff/pending`; top: not run, no routed top | bank 7 |
+| top clock tree | balanced against the bank's published latency | top registers 621 to 806 ps at SS (p10 to p90 692 to 710 ps); bank pins timed to the views' insertion delay | top 11, record "Top 7b and 9" |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks; top: not run, no routed top | bank 8 |
 
 ## Status
 
@@ -55,31 +56,32 @@ Closed: the specification and interface, both protocol models, the RTL of both
 levels with `TRACKER_WAYS = 4`, the twelve-run bench with coverage and
 mutants at the bars, the constraints of both levels and modes, the bank's
 flow to GDS with its clock tree and a Vt-swap timing ECO on the routed
-database, the bank's timing views one corner a session, the hand-off views
-(`make`), and the project's own checks (gating, SLVT, utilization and
-channels, port-register clocks, IR at 1.25 times, four-state and scan shift
-simulation, power ratios, flat timing), each seen to fail on a bad input.
+database, the bank's sign-off (`signoff run`: SIGNOFF PASS, run bank 8), the
+bank's timing views one corner a session, the top's clock tree balanced
+against the banks' insertion delay, and the project's own checks (gating,
+SLVT, utilization and channels, port-register clocks, IR at 1.25 times,
+four-state and scan shift simulation, power ratios, flat timing), each seen to
+fail on a bad input.
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The bank's last slew misses (`htm_bank:electrical`): 6 pins at SS up to
-  1 ps and 35 at FF up to 13 ps over 0.32 ns, on long nets behind placement
-  buffers, which the Vt-only ECO cannot mend.
-- The top's placed setup slack is -154.5 ps at SS with the bank's timing
-  views; the worst paths are inside the north and west bands.
-- The top's clock tree leaves out the banks' own insertion delay, so hold
-  repair added 9,736 buffers and the top's global route did not converge. The
-  top has no routed layout, GDS or sign-off run, and no flat timing, top IR
-  or top power on final views.
-- The bank's partial-load power is 46.2% of full load against 40% (run bank 7).
+- The top's placed setup slack is -238.6 ps at SS (run top 11); the worst
+  paths run through the table check between slots and from a bank's
+  `rsp_valid` into the gate enable of its `wake` register.
+- The top has no routed layout: its global route overflows, mostly over the
+  banks, where the router counts no M7 capacity although the bank's abstract
+  obstructs M1 to M6 only. The cause is not found. So the top has no GDS, no
+  `signoff run`, and no flat timing, top IR or top power on final views.
+- The bank's partial-load power is 45.3% of full load against 40%: the bank's
+  own sweep holds its root gate open, passing empty rows at one a cycle.
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
 - RTL freeze is not declared: the top's RTL still has to close timing.
 - `make ci` is longer than the 20-minute aim: the mutant checks alone take
-  about 12 minutes at the bank and 20 at the top on two threads.
-- `signoff run` at the top is not run; `make sim-scan-home`, `make flat` and
-  `make power-home` ran only on a placed top (scan shift passed there).
+  about 10 minutes at the bank and 10 to 20 at the top.
+- `make sim-scan-home`, `make flat` and `make power-home` ran only on a placed
+  top (scan shift passed there).
 
 ## Building and testing
 
