@@ -51,9 +51,11 @@ dict for {index inst} $banks {
 # columns and 10,900 into the spine, against 1,900 in the west band: every horizontal wire from
 # a channel has to run along the spine, and its global route overflowed by 453,549 at grid
 # cells over the banks. The vertical channels take no cells (hard blockages, whose rows and tap
-# cells flow/htm_home/taps.tcl removes). The spine, which every bank's pins face, stays open:
-# with it closed to global placement (run top 10) the banks' interface logic moved to the
-# north band and placed setup fell to -522 ps, against -239 ps with it open (run top 11).
+# cells flow/htm_home/taps.tcl removes). The spine, which every bank's pins face, is left to
+# legalization and repair (a soft blockage). With the spine open (run top 11) placed setup was
+# -238.6 ps against -522.0 ps (run top 10), but 6,281 cells crowded the spine and a short global
+# route with M7 open over the banks overflowed by 253,805, against 20,378 for run top 10. A
+# partial blockage at 30% density stopped detailed placement (run top 9).
 set columns [lsort -unique -integer [lmap inst [dict values $banks] {[$inst getBBox] xMin}]]
 set bottom [lindex [lsort -integer [lmap inst [dict values $banks] {[$inst getBBox] yMin}]] 0]
 set top [lindex [lsort -integer [lmap inst [dict values $banks] {[$inst getBBox] yMax}]] end]
@@ -66,4 +68,6 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
   odb::dbBlockage_create $block $x0 $bottom $right $spine_y0
   odb::dbBlockage_create $block $x0 $spine_y1 $right $top
 }
-utl::info FLW 933 "keep-outs: vertical channels closed, the spine open"
+set spine [odb::dbBlockage_create $block [lindex $columns 0] $spine_y0 [[$block getCoreArea] xMax] $spine_y1]
+$spine setSoft
+utl::info FLW 933 "keep-outs: vertical channels closed, the spine soft"

@@ -2,6 +2,14 @@
 
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
+# M7 over the banks for the global router, and the clock nets on the default rule
+export PRE_GLOBAL_ROUTE_TCL = flow/htm_home/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/htm_home/grt_post.tcl
+# the flow clears its own layer settings before global route, so the hook gets them by these names
+export HOME_GRT_BOTTOM = $(MIN_ROUTING_LAYER)
+export HOME_GRT_ADJUSTMENT = $(ROUTING_LAYER_ADJUSTMENT)
+export HOME_GRT_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
 # Each bank's layout comes from its own GDS; the kit's SRAM inside it has no layout and stays an
 # empty cell.
 export ADDITIONAL_GDS = $(BANK_DIR)/6_final.gds
