@@ -897,7 +897,8 @@ These remain open.
   8). The marks OR, the register read select, the ECC counters, the wait-limit
   compare and the table check no longer lead. With the vertical channels
   closed to cells, on the present RTL and the views of run bank 8, the
-  placement is at -238.6 ps, TNS -41,986 ps (run top 11): the worst paths run
+  placement is at -522.0 ps with the spine a soft blockage (run top 10) and
+  -238.6 ps, TNS -41,986 ps, with the spine open (run top 11): the worst paths run
   from one slot's ``marked_q`` through the table check into other slots'
   ``marked_q`` and ``swept_q``, and from a bank's ``rsp_valid`` into the gate
   enable of the bank's ``wake`` register. After the clock tree, setup is at
@@ -929,14 +930,14 @@ These remain open.
   levels", third round). The bench kills 26 of 30 mutants and 14 of 20 in
   control logic at the bank, and 26 of 30 and 15 of 20 at the top.
 * The top has no routed layout. Its clock tree is balanced (run top 7b) and
-  its vertical channels hold no cells, but its global route overflows: by
-  197,637 in a short route of run top 10 and 415,500 in run top 11, mostly at
-  grid cells over the banks, where the router finds no capacity on M7 either,
-  although the bank's abstract obstructs M1 to M6 only (the router's M7
-  resources are the same share of the die as M3's). Every wire between the
-  spine, which the banks' pins face, and the north band then has to use the
-  channels or cross a bank on a blocked layer. The cause of the missing M7
-  capacity is not found (records "Top 7b and 9" and "Top 10 and 11").
+  its vertical channels hold no cells, but its global route overflowed: by
+  197,637 in a short route of run top 10, mostly at grid cells over the banks.
+  The global router blocks a layer over a macro when the macro obstructs the
+  layer below and the routing range ends above it, so with M7 the top signal
+  layer it counted no M7 over the banks. With M8 in the router's range under a
+  blockage over the whole die, the same short route overflowed by 20,378
+  (records "Top 7b and 9" and "Top 10 and 11"); run top 12 carries that
+  database through global and detailed route.
 * The top grid's IR drop of 1.40% VDD and 1.55% VSS against 2.0% is an
   estimate on the floorplan (run top 1); the bank's sign-off drop is 0.30%
   against 0.4% (run bank 8).

@@ -102,23 +102,52 @@ over the top row of banks (14,915 in 9,964 boxes), horizontal over the banks
 is horizontal over both rows (23,652), vertical over the top row (12,023) and
 in the spine (3,901). Cells in the spine (run top 11) crowd M2 there.
 
-Diagnosis, in part: the router's original resources of M7 (1,485,238 over the
-die) stand to M3's (2,879,072) as their pitches do (0.52 against 0.56), and M3
-is blocked over the banks; so the router counts no M7 capacity over the banks
-either, although the bank's abstract obstructs M1 to M6 only, and the top's
-M7 straps (0.544 um every 5 um) take about a tenth of the tracks. The wires
-between the spine, which the banks' pins face, and the north band then cross a
-bank on a layer the router counts as blocked or wait for the channels. Taking
-the bank master's obstructions out in a scratch session to test this did not
-take effect (``odb::dbBox_destroy`` left all twelve), so the cause of the
-missing M7 capacity is not found. The top has no routed layout.
+Diagnosis: the router's original resources of M7 (1,485,238 over the die)
+stand to M3's (2,879,072) as their pitches do (0.52 against 0.56), and M3 is
+blocked over the banks; so the router counts no M7 capacity over the banks
+either, although the bank's abstract obstructs M1 to M6 only and the top's M7
+straps (0.544 um every 5 um) take about a tenth of the tracks. A short global
+route of the same database with M8 in the routing range gave M7 2,606,695 of
+original resources: the router blocks a layer over a macro when the macro
+obstructs the layer below and the routing range ends above it. Taking the
+bank master's obstructions out in a scratch session had not taken effect
+(``odb::dbBox_destroy`` left all twelve).
+
+Short global routes with M8 in the range under a blockage over the whole die
+(so that M8 carries nothing), three extra iterations, clock nets on the
+default rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - top 10 demand / overflow
+     - top 11 demand / overflow
+   * - M2
+     - 489,574 / 4,326
+     - 476,270 / 32,975
+   * - M4
+     - 481,365 / 5,543
+     - 462,370 / 42,083
+   * - M6
+     - 293,263 / 8,717
+     - 399,903 / 171,860
+   * - M7
+     - 241,180 / 394 (13.1% of 1,840,546)
+     - 218,110 / 3,612
+   * - total
+     - 2,256,342 / 20,378
+     - 2,147,890 / 253,805
+
+So ``flow/htm_home/grt_pre.tcl`` puts M8 in the global router's range under
+that blockage (``grt_post.tcl`` removes it again), the detailed router keeps
+to M2 to M7, and the spine is a soft blockage again, since run top 11's spine
+cells crowd its horizontal layers.
 
 What these runs leave
 ---------------------
 
-* The floorplan keeps the spine open (run top 11): it is the better of the two
-  at placement, and closing the spine did not make the route converge either.
-* Next: find why the router counts M7 as blocked over the banks (a small case
-  of one bank and a net across it), then judge the floorplan at global route
-  again; register ``rsp_valid`` ahead of the ``wake`` logic, or move that
-  logic to the spine; and the table check of run top 11's worst path.
+* The floorplan keeps the spine soft (run top 10), which routes far better
+  once M7 is open over the banks, at a cost in placed setup.
+* Next: register ``rsp_valid`` ahead of the ``wake`` logic, or move that logic
+  to the spine; and the table check of run top 11's worst path.

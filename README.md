@@ -21,7 +21,8 @@ ports, registers and every outcome where requests meet in
 Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
 figures are from run bank 8, built by the RTL and scripts of commit 05fffee
 (`runs/signoff.csv` holds its sign-off figures); the top's are from runs top
-10 and 11, on the RTL of commit 444800c and the scripts of commit 3533e37.
+10 and 11, on the RTL of commit 444800c and the scripts of commits 3533e37
+and 4d6efbf.
 Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
@@ -29,7 +30,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | throughput | at least 1.95 requests per cycle | 1.983 | bench `workload` |
 | request to response without contention | at most 12 cycles | 10 | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | -238.6 ps, **not met** (-194.9 ps on the earlier floorplan, run top 8d) | top 11, top 8d |
+| top setup at SS after placement | no worse than -56 ps | **not met**: -522.0 ps on the present floorplan (spine soft), -238.6 ps with the spine open, -194.9 ps on the earlier floorplan | top 10, top 11, top 8d |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
 | top setup / hold | 0 at SS and FF | **not reached**: -478.1 ps setup at SS and +13.7 ps hold at FF after the tree, no routed layout | top 11 |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
@@ -65,13 +66,16 @@ fail on a bad input.
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top's placed setup slack is -238.6 ps at SS (run top 11); the worst
-  paths run through the table check between slots and from a bank's
-  `rsp_valid` into the gate enable of its `wake` register.
-- The top has no routed layout: its global route overflows, mostly over the
-  banks, where the router counts no M7 capacity although the bank's abstract
-  obstructs M1 to M6 only. The cause is not found. So the top has no GDS, no
-  `signoff run`, and no flat timing, top IR or top power on final views.
+- The top's placed setup slack is -522.0 ps at SS on the present floorplan
+  (run top 10) and -238.6 ps with the spine open (run top 11); the worst paths
+  run from a bank's `rsp_valid` into the gate enable of its `wake` register
+  and through the table check between slots.
+- The top has no routed layout. Its global route overflowed, mostly over the
+  banks, where the global router counts no M7 when M7 is the top of its range
+  and the bank obstructs M6; with M8 in the router's range under a die-wide
+  blockage the overflow of a short route fell from 197,637 to 20,378 (run top
+  10). Run top 12 carries that database through routing; the top has no GDS,
+  no `signoff run`, and no flat timing, top IR or top power on final views.
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
   own sweep holds its root gate open, passing empty rows at one a cycle.
 - The second signature hash is the first with its nibbles swapped, so the
