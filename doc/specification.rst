@@ -922,8 +922,8 @@ These remain open.
   from a sweep round that passes several empty rows a cycle in the bank, or
   from a retire that reaches only the banks that took a request of the slot.
   Idle is 0.4% at the bank. The gated share is 100% of the bank's flops
-  behind a gate (97.0% behind an inferred gate) and 97.8% at the top (``make
-  check-gating``).
+  behind a gate (97.0% behind an inferred gate) and 97.5% at the top (run
+  top 11; ``make check-gating``).
 * The second signature hash is the first with its nibbles swapped, so two
   lines on one first row always share the second row, and the second macro
   filters no alias that the first lets through (run record "Mutants at both

@@ -39,7 +39,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | top channels | at most 12 um | 11.88 um; outline 587.30 x 293.76 um; the vertical channels hold no cells | top 11 |
 | static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.40% VDD, 1.55% VSS on the floorplan (estimate) | bank 8, top 1 |
 | SLVT cells | at most 35% | bank 1.2%, top 0.4% after the tree | bank 8, top 11, `make check-vt` |
-| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.8% | `make check-gating` |
+| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.5% | bank 8, top 11, `make check-gating` |
 | idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); the top not measured on a final layout | `make power` |
 | full-load power, bank | (3 mW per enabled SRAM) | 37.30 mW, 33.41 mW of it in the SRAMs | bank 8, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and the final bank netlist | bench `registers`, `signoff` gatesim |
