@@ -44,7 +44,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | full-load power, bank | (3 mW per enabled SRAM) | 37.30 mW, 33.41 mW of it in the SRAMs | bank 8, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and the final bank netlist | bench `registers`, `signoff` gatesim |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
-| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7; top: all 19 chains pass on a placed top of run top 6 | `make sim-scan-bank`, `make sim-scan-home` |
+| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7; top: all 19 chains (4,068 shift cycles) pass on the tree database of run top 11 with the final banks of run bank 8 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14, top 27 and 15 (present RTL; bank in run bank 8's sign-off) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
@@ -84,8 +84,8 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - RTL freeze is not declared: the top's RTL still has to close timing.
 - `make ci` is longer than the 20-minute aim: the mutant checks alone take
   about 10 minutes at the bank and 10 to 20 at the top.
-- `make sim-scan-home`, `make flat` and `make power-home` ran only on a placed
-  top (scan shift passed there).
+- `make flat` and `make power-home` ran only on a placed top, and
+  `make sim-scan-home` on the top's tree database (all 19 chains shift).
 
 ## Building and testing
 
