@@ -924,6 +924,12 @@ These remain open.
   Idle is 0.4% at the bank. The gated share is 100% of the bank's flops
   behind a gate (97.0% behind an inferred gate) and 97.5% at the top (run
   top 11; ``make check-gating``).
+* The top's standard cells take 36.7% of their full-load power at idle and
+  50.3% at partial load, against 15% and 40% (``make power-home`` on the tree
+  database of run top 11 with placement parasitics, an estimate): the clock
+  network takes 5.0 of the 6.0 mW at idle, since the tree above the inferred
+  gates, the banks' own tree and the balancing chains run every cycle, all of
+  BUFx12 cells.
 * The second signature hash is the first with its nibbles swapped, so two
   lines on one first row always share the second row, and the second macro
   filters no alias that the first lets through (run record "Mutants at both

@@ -144,6 +144,21 @@ that blockage (``grt_post.tcl`` removes it again), the detailed router keeps
 to M2 to M7, and the spine is a soft blockage again, since run top 11's spine
 cells crowd its horizontal layers.
 
+Power estimate
+--------------
+
+``make power-home PARASITICS=placement CLOCK_TREE=1`` on the tree database of
+run top 11, with the activity of the present RTL::
+
+    dut  workload cells 16.239 mW (sequential 2.350, combinational 5.587, clock 8.303)
+    dut  idle     cells  5.959 mW (sequential 0.265, combinational 0.690, clock 5.005)
+    dut  partial  cells  8.163 mW (sequential 0.682, combinational 1.521, clock 5.960)
+    FAIL idle: cells 5.959 mW, 36.7% of full load (limit 15%)
+    FAIL partial: cells 8.163 mW, 50.3% of full load (limit 40%)
+
+The clock network runs every cycle above the gates; the balancing chains and
+the banks' tree use the tree's BUFx12, where a smaller delay cell would do.
+
 What these runs leave
 ---------------------
 

@@ -40,7 +40,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.40% VDD, 1.55% VSS on the floorplan (estimate) | bank 8, top 1 |
 | SLVT cells | at most 35% | bank 1.2%, top 0.4% after the tree | bank 8, top 11, `make check-vt` |
 | gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.5% | bank 8, top 11, `make check-gating` |
-| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); the top not measured on a final layout | `make power` |
+| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); top 36.7% and 50.3%, **not met** (estimate on the tree database of run top 11: the clock network takes 5.0 of the 6.0 mW at idle) | `make power` |
 | full-load power, bank | (3 mW per enabled SRAM) | 37.30 mW, 33.41 mW of it in the SRAMs | bank 8, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and the final bank netlist | bench `registers`, `signoff` gatesim |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
@@ -77,7 +77,10 @@ Open, each in `signoff/pending` where it is a sign-off item:
   10). Run top 12 carries that database through routing; the top has no GDS,
   no `signoff run`, and no flat timing, top IR or top power on final views.
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
-  own sweep holds its root gate open, passing empty rows at one a cycle.
+  own sweep holds its root gate open, passing empty rows at one a cycle. The
+  top's estimate on its tree database is 36.7% idle and 50.3% partial: its
+  clock network (the tree above the gates, the banks' tree and the 282
+  balancing buffers, all BUFx12) takes 5.0 mW of the 6.0 mW at idle.
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
