@@ -79,7 +79,7 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
   own sweep holds its root gate open, passing empty rows at one a cycle. The
   top's estimate on its tree database is 36.7% idle and 50.3% partial: its
-  clock network (the tree above the gates, the banks' tree and the 282
+  clock network (the tree above the gates, the banks' tree and the 378
   balancing buffers, all BUFx12) takes 5.0 mW of the 6.0 mW at idle.
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
