@@ -69,9 +69,10 @@ is tested, not that every variant of it is.
      - bench run ``latency`` with every bank sweeping, partial-load power
        script
      - ``latency`` passes, with lone requests answered in 10 cycles. The
-       partial-load power script (``make power``) gives 46.2% of full load
-       at the bank against at most 40%, since the root gate stays open in
-       85% of partial-load cycles; open.
+       partial-load power script (``make power``) gives 45.3% of full load
+       at the bank against at most 40% (run bank 8): the root gate stays open
+       in 83.9% of partial-load cycles, 78.7% of them for an active sweep,
+       which passes empty rows at one a cycle; open.
    * - R5
      - A request from a slot that has just started retiring puts its bit back
        behind the sweep. Separately, a writer entry kept writer mode after its

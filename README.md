@@ -44,7 +44,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | full-load power, bank | (3 mW per enabled SRAM) | 37.30 mW, 33.41 mW of it in the SRAMs | bank 8, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and the final bank netlist | bench `registers`, `signoff` gatesim |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
-| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7; top: all 19 chains (4,068 shift cycles) pass on the tree database of run top 11 with the final banks of run bank 8 | `make sim-scan-bank`, `make sim-scan-home` |
+| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,068 shift cycles) pass on the tree database of run top 11 with the final banks of run bank 8 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14, top 27 and 15 (present RTL; bank in run bank 8's sign-off) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
