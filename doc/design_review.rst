@@ -71,8 +71,8 @@ is tested, not that every variant of it is.
      - ``latency`` passes, with lone requests answered in 10 cycles. The
        partial-load power script (``make power``) gives 45.3% of full load
        at the bank against at most 40% (run bank 8): the root gate stays open
-       in 83.9% of partial-load cycles, 78.7% of them for an active sweep,
-       which passes empty rows at one a cycle; open.
+       in 83.9% of partial-load cycles, and an active sweep, which passes
+       empty rows at one a cycle, holds it in 78.7%; open.
    * - R5
      - A request from a slot that has just started retiring puts its bit back
        behind the sweep. Separately, a writer entry kept writer mode after its
