@@ -934,7 +934,8 @@ These remain open.
   lines on one first row always share the second row, and the second macro
   filters no alias that the first lets through (run record "Mutants at both
   levels", third round). The bench kills 26 of 30 mutants and 14 of 20 in
-  control logic at the bank, and 26 of 30 and 15 of 20 at the top.
+  control logic at the bank, and 27 of 30 and 15 of 20 at the top (present
+  RTL).
 * The top has no routed layout. Its clock tree is balanced (run top 7b) and
   its vertical channels hold no cells, but its global route overflowed: by
   197,637 in a short route of run top 10, mostly at grid cells over the banks.
@@ -942,8 +943,9 @@ These remain open.
   layer below and the routing range ends above it, so with M7 the top signal
   layer it counted no M7 over the banks. With M8 in the router's range under a
   blockage over the whole die, the same short route overflowed by 20,378
-  (records "Top 7b and 9" and "Top 10 and 11"); run top 12 carries that
-  database through global and detailed route.
+  (records "Top 7b and 9" and "Top 10, 11 and 12"); the flow's global route of
+  that database (run top 12) was still removing overflow at extra iteration
+  19 of 30 after 75 minutes and was stopped.
 * The top grid's IR drop of 1.40% VDD and 1.55% VSS against 2.0% is an
   estimate on the floorplan (run top 1); the bank's sign-off drop is 0.30%
   against 0.4% (run bank 8).

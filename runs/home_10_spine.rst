@@ -1,5 +1,5 @@
-Top 10 and 11: closed channels, the spine soft or open
-======================================================
+Top 10, 11 and 12: closed channels, the spine soft or open
+==========================================================
 
 Both runs build the present top RTL (the merge of the retimed top of runs top
 8a to 8d and the ``wake`` rules of record "Power 8: bank wake", commit
@@ -158,6 +158,23 @@ run top 11, with the activity of the present RTL::
 
 The clock network runs every cycle above the gates; the balancing chains and
 the banks' tree use the tree's BUFx12, where a smaller delay cell would do.
+
+Run top 12: global route with M7 open over the banks
+----------------------------------------------------
+
+Run top 12 takes the tree database of run top 10, removes the 2,640 rows of the
+closed channels in place (``flow/htm_home/taps.tcl``; the committed flow does
+this at the floorplan together with the taps), and runs the flow's global route
+with ``flow/htm_home/grt_pre.tcl`` and ``grt_post.tcl``::
+
+    [INFO FLW-0960] M8 blocked over the die for global route; non-default rule taken off 882 clock nets
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 19/30        (75 minutes in, iterations of 5 to 8 minutes)
+
+It was stopped there, since the rest would not have ended within the
+session; the router prints no overflow between its extra iterations, so the
+remaining overflow is not known (20,378 after three in the short route).
+The top has no routed layout.
 
 What these runs leave
 ---------------------

@@ -392,3 +392,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not routed
      - 7,697 um2 of standard cells after the tree, 51,445 cells
      - :doc:`home_10_spine`
+   * - top 12
+     - as top 10
+     - the tree database of run top 10, channel rows removed in place; global route with M7 open over the banks (M8 in range under a die-wide blockage), stopped at extra iteration 19 of 30 after 75 minutes
+     - -522.0 placed (top 10)
+     - not recorded
+     - after the tree: clean
+     - 20,378 after three extra iterations in a short route; not known at the stop
+     - not routed
+     - as top 10
+     - :doc:`home_10_spine`

@@ -74,7 +74,8 @@ Open, each in `signoff/pending` where it is a sign-off item:
   banks, where the global router counts no M7 when M7 is the top of its range
   and the bank obstructs M6; with M8 in the router's range under a die-wide
   blockage the overflow of a short route fell from 197,637 to 20,378 (run top
-  10). Run top 12 carries that database through routing; the top has no GDS,
+  10). Run top 12's global route of that database was still removing overflow at
+  extra iteration 19 of 30 after 75 minutes and was stopped; the top has no GDS,
   no `signoff run`, and no flat timing, top IR or top power on final views.
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
   own sweep holds its root gate open, passing empty rows at one a cycle. The
