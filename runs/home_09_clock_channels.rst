@@ -10,7 +10,7 @@ Clock tree (run top 7b)
 -----------------------
 
 Tool lines, clock tree of run top 7, arrivals at SS from
-``::clock_arrival::measure`` (the helper that the constraints use)::
+``::clock_arrival::measure`` (the procedure that the constraints use)::
 
     top registers: n 7556 min 667 p10 733 p50 789 p90 827 max 951 ps
     u_bank2/clk at 426 ps, through clkbuf_3_5_1_clk and three delay buffers
