@@ -949,10 +949,10 @@ module htm_home (
                        | retiring_update | retiring_update_q
                        | quiesce | mbist_busy | ~clear_done_q[b];
 
+    // A plain register on purpose: with an update condition, synthesis gives it a clock gate
+    // whose enable takes rsp_valid from the spine against the gate's early clock.
     always_ff @(posedge clk) begin
-      if (core_reset | event_now != wake_q[b]) begin
-        wake_q[b] <= core_reset | event_now;
-      end
+      wake_q[b] <= core_reset | event_now;
     end
   end
 
