@@ -5,7 +5,8 @@
 # west band for the register block, MBIST control and test pins.
 export PRE_FLOORPLAN_TCL = flow/htm_home/outline.tcl
 export HOME_CHANNEL = 11.88
-export HOME_NORTH_BAND = 42.0
+# 42 um overflowed at global route across the band's middle (run top 12); 64.8 um did not (run top 13)
+export HOME_NORTH_BAND = 64.8
 export HOME_EDGE = 1.08
 
 # Scan flops replace the plain ones at the floorplan. The synchronizers' flops are found from

@@ -12,6 +12,7 @@ set die [$block getDieArea]
 set ::home_m8_blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
   [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set_global_routing_layer_adjustment $::env(HOME_GRT_BOTTOM)-M8 $::env(HOME_GRT_ADJUSTMENT)
+set_global_routing_layer_adjustment M7 $::env(HOME_GRT_M7_ADJUSTMENT)
 set_routing_layers -signal $::env(HOME_GRT_BOTTOM)-M8
 set_routing_layers -clock $::env(HOME_GRT_CLOCK_LAYERS)
 

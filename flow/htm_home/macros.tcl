@@ -70,4 +70,12 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
 }
 set spine [odb::dbBlockage_create $block [lindex $columns 0] $spine_y0 [[$block getCoreArea] xMax] $spine_y1]
 $spine setSoft
-utl::info FLW 933 "keep-outs: vertical channels closed, the spine soft"
+
+# The west band beside the banks is soft too. In run top 13 the placer put the first column's
+# request routing there, next to the west end of the spine, and its wires to the banks then ran
+# along the spine, whose horizontal tracks overflowed. Above the banks the same logic drops to
+# the spine on M7.
+set core [$block getCoreArea]
+set west [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[lindex $columns 0] - 2 * $dbu}] $top]
+$west setSoft
+utl::info FLW 933 "keep-outs: vertical channels closed, the spine and the west band beside the banks soft"

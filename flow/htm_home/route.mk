@@ -9,6 +9,9 @@ export POST_GLOBAL_ROUTE_TCL = flow/htm_home/grt_post.tcl
 export HOME_GRT_BOTTOM = $(MIN_ROUTING_LAYER)
 export HOME_GRT_ADJUSTMENT = $(ROUTING_LAYER_ADJUSTMENT)
 export HOME_GRT_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+# M7 carries only the straight drops over the banks, without pins or turns, and the M7 straps
+# already take about 40% of its tracks from the router's count (run top 13)
+export HOME_GRT_M7_ADJUSTMENT = 0.0
 
 # Each bank's layout comes from its own GDS; the kit's SRAM inside it has no layout and stays an
 # empty cell.
