@@ -294,11 +294,29 @@ proc clock_feed_banks {clock corner insertion step} {
   set n [expr {int(floor(($target - $arrival) / $step + 0.5))}]
   utl::info FLW 953 [format "bank clock pins at %.0f ps, target %.0f ps (top registers %.0f ps, bank insertion %.0f ps): %d buffers at the root" \
     [expr {$arrival * 1e12}] [expr {$target * 1e12}] [expr {$top * 1e12}] [expr {$insertion * 1e12}] $n]
-  if {$n > 40} {
+  if {abs($n) > 40} {
     error "clock_feed_banks: $n buffers to the target is beyond reason"
   }
   if {$n > 0} {
     clock_balance::insert_chain [clock_balance::clock_input [$block findInst clkbank_root]] $n
+  }
+  # Banks later than the top's registers: the top's tree is delayed at the port instead, so
+  # that the bank-to-top paths keep their cycle (run top 14: pins at 340 ps, registers at 359)
+  if {$n < 0} {
+    set chain [clock_balance::make_buffer clkreg_delay [$port_box xCenter] [expr {min([$port_box yCenter], $core) - 2 * $near}] $port_net]
+    set bank_root [clock_balance::clock_input [$block findInst clkbank_root]]
+    set chain_input [clock_balance::clock_input [$block findInst clkreg_delay]]
+    foreach iterm [$port_net getITerms] {
+      if {$iterm ne $bank_root && $iterm ne $chain_input} {
+        $iterm disconnect
+        $iterm connect $chain
+      }
+    }
+    if {-$n > 1} {
+      clock_balance::insert_chain $chain_input [expr {-$n - 1}]
+    }
+    estimate_parasitics -placement
+    utl::info FLW 956 "banks late by [expr {-$n}] buffers: the top's registers delayed at the port; [clock_balance::statistics $clock $corner]"
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
