@@ -2,6 +2,11 @@
 
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
+# In run top 14 the overflow fell from 3,222 grid cells at extra iteration 5 to 78 at 20, 76 at
+# 25 and 34 at 30 (2 in the final count), all horizontal crossings beside the east column's lower
+# bank, which the detailed router takes round it. Global route passes them on after 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # M7 over the banks for the global router, and the clock nets on the default rule
 export PRE_GLOBAL_ROUTE_TCL = flow/htm_home/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/htm_home/grt_post.tcl
