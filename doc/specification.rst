@@ -436,27 +436,46 @@ uses M1 to M6.
 Top
 ~~~
 
-The top is a 2:1 rectangle, 587.30 x 293.76 um (run top 5a), with the banks in
+The top is a 2:1 rectangle, 632.88 x 316.44 um (run top 15), with the banks in
 two rows of four. The bottom row is placed R0 and the top row MX, so that both
 rows face the horizontal spine between them with their pins, and the two banks
 of a column share one stretch of the spine. The channels between columns are
 11.904 um and the spine 11.88 um, whole numbers of sites and rows within the
-12 um limit, so the bank array is 510.9 x 249.5 um. The north band is 42 um
-high, the height that the wire count at its middle cut asks for, and the west
-band, which takes what the 2:1 outline leaves beside the array, is 74.28 um
-wide. The first floorplans had a 20 um band (runs top 3 and top 4), whose
-cycle-1 paths ran along the whole die.
+12 um limit, so the bank array is 510.9 x 249.5 um. A channel of the same
+width stands between the east column and the core's east edge, so that the
+spine's east end can be reached from both sides like the middle columns. The
+north band is 64.8 um high and the west band, which takes what the 2:1 outline
+leaves beside the array, is 108 um wide.
+
+The band height is set by routing, not by area. About 2,200 nets cross a
+vertical cut through the middle of the band, and the global router counts
+about 42 horizontal tracks per um of band height on M2, M4 and M6 together. A
+42 um band overflowed across its middle (run top 12), and a 64.8 um band does
+not (run top 13). The first floorplans had a 20 um band (runs top 3 and top
+4), whose cycle-1 paths ran along the whole die.
+
+Cells are kept out of the vertical channels and the east channel (hard
+blockages, with their rows and taps removed), the spine and the part of the
+west band beside the banks (soft blockages, which repair buffers may still
+use). With cells in the spine or beside its west end, the wires to the bank
+pins run along the spine, whose 11.88 um carry about 500 horizontal tracks
+(runs top 11 and top 13). With the east column flush with the core's edge,
+the wires to its pins came down the channel west of it and turned east along
+the spine, which overflowed there (run top 14).
 
 The north band holds the port registers, the table, the response select, the
-route registers and response queues of each bank above its column, and the
-abort output registers at its east end. The west band holds the register block,
-its synchronizers, the MBIST control and the scan pins. Requests and responses
-drop between the north band and the spine on M7, which runs vertically over the
-top row. About 420 pins a bank, less the inputs that the two banks of a column
-share, come to about 730 wires over each top-row bank (estimate), against about
-1,850 M7 tracks over its width. At the platform's M7 resistance and capacitance
-(12.5 ohm and 0.147 fF a um) a 250 um crossing has under 60 ps of wire delay, so
-no repeater is needed over the banks (estimate).
+route registers and response queues of the banks, and the abort output
+registers at its east end. The west band holds the register block, its
+synchronizers, the MBIST control and the scan pins, in its part beside the
+north band. Requests and responses drop between the north band and the spine
+on M7, which runs vertically over the top row. About 420 pins a bank, less the
+inputs that the two banks of a column share, come to about 730 wires over each
+top-row bank. The bank's pins lie within 90 um of its width, and the M7 straps
+leave the global router about 7 tracks per um there, about 630 in all, so some
+drops run beside the pins' span and reach their pins along the spine (run top
+14). At the platform's M7 resistance and capacitance (12.5 ohm and 0.147 fF a
+um) a 250 um crossing has under 60 ps of wire delay, so no repeater is needed
+over the banks (estimate).
 
 .. list-table::
    :header-rows: 1

@@ -10,10 +10,12 @@ set core [$block getCoreArea]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 
-# place_macro moves a bank by up to half an M5 track to put its pins on track, so the east
-# column ends 0.1 um short of the core's edge to stay inside it.
-set east [expr {$core_x1 - 0.1}]
+# The east column stands one channel short of the core's east edge, so that its spine has a
+# vertical channel on both sides like the middle columns. Flush with the edge, the spine's east
+# end could be reached only from the west, and it overflowed (run top 14). place_macro moves a
+# bank by up to half an M5 track to put its pins on track, hence the further 0.1 um.
 set channel $::env(HOME_CHANNEL)
+set east [expr {$core_x1 - $channel - 0.1}]
 
 set banks {}
 foreach inst [$block getInsts] {
@@ -68,6 +70,9 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
   odb::dbBlockage_create $block $x0 $bottom $right $spine_y0
   odb::dbBlockage_create $block $x0 $spine_y1 $right $top
 }
+set x0 [expr {[lindex $columns end] + $width}]
+odb::dbBlockage_create $block $x0 $bottom [[$block getCoreArea] xMax] $spine_y0
+odb::dbBlockage_create $block $x0 $spine_y1 [[$block getCoreArea] xMax] $top
 set spine [odb::dbBlockage_create $block [lindex $columns 0] $spine_y0 [[$block getCoreArea] xMax] $spine_y1]
 $spine setSoft
 
@@ -78,4 +83,4 @@ $spine setSoft
 set core [$block getCoreArea]
 set west [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[lindex $columns 0] - 2 * $dbu}] $top]
 $west setSoft
-utl::info FLW 933 "keep-outs: vertical channels closed, the spine and the west band beside the banks soft"
+utl::info FLW 933 "keep-outs: vertical channels and the east channel closed, the spine and the west band beside the banks soft"

@@ -8,10 +8,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set bank_width [expr {[$bank getWidth] / double($dbu)}]
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
 
-# Two rows of four banks with HOME_CHANNEL between columns and as the spine between the rows.
+# Two rows of four banks with HOME_CHANNEL between columns, east of the last column, and as the
+# spine between the rows.
 # 11.88 um is a whole number of sites and of rows, and within the 12 um channel limit.
 set channel $::env(HOME_CHANNEL)
-set array_width [expr {4 * $bank_width + 3 * $channel}]
+set array_width [expr {4 * $bank_width + 4 * $channel}]
 set array_height [expr {2 * $bank_height + $channel}]
 
 # The height adds the north band; the width follows from the 2:1 outline, and what is left west
