@@ -1,5 +1,7 @@
-include = "signoff/htm_home.limits.toml"
+include = ["signoff/htm_home.limits.toml", "signoff/htm_home.sources.toml"]
 design = "designs/htm_home.json"
+# eight banks under one top: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/htm_home/1_synth.v"

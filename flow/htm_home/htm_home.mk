@@ -47,6 +47,12 @@ ir-floorplan-home: floorplan-home
 	IR_DB=build/htm_home/2_floorplan.odb IR_OUT=build/htm_home/ir \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/ir_floorplan.tcl
 
+# Feed points of the supply bumps for sign-off's IR analysis, written to
+# signoff/htm_home.sources.toml, which is committed
+.PHONY: bump-sources
+bump-sources: floorplan-home
+	SOURCES_DB=build/htm_home/2_floorplan.odb openroad -no_init -no_splash -exit -threads 1 scripts/bump_sources.tcl
+
 early-home: place-home
 	signoff run signoff/htm_home.toml --early build/htm_home/3_place.odb --out build/signoff/htm_home.early
 
