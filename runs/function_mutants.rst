@@ -164,6 +164,11 @@ s at ``-j 2``.
      - 26 of 30
      - 15 of 20 (3 proved equivalent)
      - 1,322 s at ``-j 3``
+   * - htm_home
+     - on 545cb63 (plain ``wake`` registers)
+     - 27 of 30
+     - 14 of 20
+     - 537 s
 
 The sweep's join rows (1f3e0f2) and the top's cycle-1 and response-select
 changes (merged in 9b78e94) landed while the final runs went on. The final bank
@@ -171,6 +176,14 @@ run and the last top run are on 9b78e94, the first final top run on the RTL of
 d63f286, and both top runs leave the same survivors. Both levels meet the bars. The check then fails only on the pending rows
 ``htm_bank:mutants`` and ``htm_home:mutants``, which no longer cover a failure
 (``nothing fails under the pending row``) and are to be removed.
+
+On the RTL of commit 545cb63 the top's draw changes with the design. Its
+survivors are three of all kinds (a stuck issue request in a bank's signature
+read, a stuck bit of the sweep's row compare, and a bank root gate's test
+enable stuck at 1, which functional runs cannot see) and six control mutants:
+a datapath stage's load condition, the engine's busy compare, the victim
+buffer's second row compare and its candidate valid, a slot's ``pending_q`` in
+the table's next state, and a port queue's full count. Both bars are still met.
 
 With the final bench the twelve runs take 15.3 s together, the ``sweep`` run
 7.4 s of it. Coverage stays at 99.80% of lines and 99.69% of branches at the

@@ -402,3 +402,43 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not routed
      - as top 10
      - :doc:`home_10_spine`
+   * - top 13a
+     - as top 10
+     - floorplan with a 64.8 um north band (outline 632.88 x 316.44 um); placement; short global route
+     - -579.7 placed
+     - -28,426 placed
+     - not run
+     - 14,808 in a short global route (north band 1)
+     - not routed
+     - not recorded
+     - :doc:`home_13_band`
+   * - top 13b
+     - as top 10
+     - as top 13a with a 75.6 um north band (outline 654.48 x 327.24 um)
+     - -635.3 placed
+     - -30,955 placed
+     - not run
+     - 5,110 in a short global route (north band 0)
+     - not routed
+     - not recorded
+     - :doc:`home_13_band`
+   * - top 14
+     - plain ``wake`` registers (commit 545cb63), bank views of run bank 8
+     - flow of commit dd867e6: 64.8 um band, west band beside the banks soft, M7 not derated; placement; clock tree with the banks late (first) and with the top delayed at the port (commit 68c1041); global route stopped by GRT-0116 after 30 extra iterations; detailed route started and stopped for run top 15
+     - -482.8 placed (-183.8 on functional paths); -622.7 after the tree
+     - -6,075 placed; -29,211 after the tree
+     - +20.4 SS, +14.7 FF after the tree (4,182 hold buffers)
+     - 3,553 in a short global route; 34 grid cells at extra iteration 30, total overflow 2
+     - not routed
+     - 6,580 um2 of standard cells placed; 7,439 um2 and 47,084 cells after the tree
+     - :doc:`home_13_band`
+   * - top 15
+     - as top 14
+     - scripts of commit 68c1041 with a channel east of the last column (commit 6f747e9); placement, clock tree, global route with no overflow after 23 extra iterations
+     - -421.6 placed
+     - -11,772 placed
+     - see the record
+     - 3,056 in a short global route; 0 in the flow's global route
+     - see the record
+     - see the record
+     - :doc:`home_13_band`

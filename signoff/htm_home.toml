@@ -3,10 +3,14 @@ design = "designs/htm_home.json"
 # eight banks under one top: every tool gets three times its time-out
 patience = 3
 
+# the flow's results; a run kept elsewhere is judged with -D results=FOLDER
+[vars]
+results = "build/htm_home"
+
 [files]
-synth = "build/htm_home/1_synth.v"
-odb = "build/htm_home/6_final.odb"
-gds = "build/htm_home/6_final.gds"
+synth = "$results/1_synth.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # modes, each with its own constraints
 [[mode]]

@@ -21,8 +21,8 @@ ports, registers and every outcome where requests meet in
 Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
 figures are from run bank 8, built by the RTL and scripts of commit 05fffee
 (`runs/signoff.csv` holds its sign-off figures); the top's are from runs top
-10 and 11, on the RTL of commit 444800c and the scripts of commits 3533e37
-and 4d6efbf.
+14 and 15, on the RTL of commit 545cb63 with the scripts of commit 68c1041
+(run top 15 with the east channel of commit 6f747e9).
 Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
@@ -30,25 +30,25 @@ Figures that rest on the typical-only SRAM view are estimates.
 | throughput | at least 1.95 requests per cycle | 1.983 | bench `workload` |
 | request to response without contention | at most 12 cycles | 10 | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | **not met**: -522.0 ps on the present floorplan (spine soft), -238.6 ps with the spine open, -194.9 ps on the earlier floorplan | top 10, top 11, top 8d |
+| top setup at SS after placement | no worse than -56 ps | **not met**: -421.6 ps on the present floorplan, scan paths into the banks included; -183.8 ps on functional paths on the floorplan without the east channel | top 15, top 14 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
-| top setup / hold | 0 at SS and FF | **not reached**: -478.1 ps setup at SS and +13.7 ps hold at FF after the tree, no routed layout | top 11 |
+| top setup / hold | 0 at SS and FF | **not met**: after the tree -622.7 ps setup at SS (scan paths; -392.3 ps on a clock gate's enable), hold +20.4 ps at SS and +14.7 ps at FF | top 14 |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
-| top size | 12,000 planned, 24,000 limit | 33,333 cells at synthesis, **over the plan** (size bar 36,000 met) | top 10 |
+| top size | 12,000 planned, 24,000 limit | 33,141 cells at synthesis, **over the plan** (size bar 36,000 met) | top 14 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
-| top channels | at most 12 um | 11.88 um; outline 587.30 x 293.76 um; the vertical channels hold no cells | top 11 |
+| top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
 | static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.40% VDD, 1.55% VSS on the floorplan (estimate) | bank 8, top 1 |
-| SLVT cells | at most 35% | bank 1.2%, top 0.4% after the tree | bank 8, top 11, `make check-vt` |
-| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.5% | bank 8, top 11, `make check-gating` |
+| SLVT cells | at most 35% | bank 1.2%, top 0.33% after the tree | bank 8, top 15, `make check-vt` |
+| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.53% | bank 8, top 15, `make check-gating` |
 | idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); top 36.7% and 50.3%, **not met** (estimate on the tree database of run top 11: the clock network takes 5.0 of the 6.0 mW at idle) | `make power` |
 | full-load power, bank | (3 mW per enabled SRAM) | 37.30 mW, 33.41 mW of it in the SRAMs | bank 8, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and the final bank netlist | bench `registers`, `signoff` gatesim |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
 | scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,068 shift cycles) pass on the tree database of run top 11 with the final banks of run bank 8 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | bank 26 and 14, top 27 and 15 (present RTL; bank in run bank 8's sign-off) | [function_mutants](runs/function_mutants.rst) |
+| mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
-| top clock tree | balanced against the bank's published latency | top registers 621 to 806 ps at SS (p10 to p90 692 to 710 ps); bank pins timed to the views' insertion delay | top 11, record "Top 7b and 9" |
+| top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 and 14" |
 | sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks; top: not run, no routed top | bank 8 |
 
 ## Status
@@ -66,22 +66,25 @@ fail on a bad input.
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top's placed setup slack is -522.0 ps at SS on the present floorplan
-  (run top 10) and -238.6 ps with the spine open (run top 11); the worst paths
-  run from a bank's `rsp_valid` into the gate enable of its `wake` register
-  and through the table check between slots.
-- The top has no routed layout. Its global route overflowed, mostly over the
-  banks, where the global router counts no M7 when M7 is the top of its range
-  and the bank obstructs M6; with M8 in the router's range under a die-wide
-  blockage the overflow of a short route fell from 197,637 to 20,378 (run top
-  10). Run top 12's global route of that database was still removing overflow at
-  extra iteration 19 of 30 after 75 minutes and was stopped; the top has no GDS,
-  no `signoff run`, and no flat timing, top IR or top power on final views.
+- The top's setup slack. After placement it is -421.6 ps at SS (run top 15),
+  led by scan paths from the scan ports over 500 um wires into the banks'
+  `scan_in` pins, which sign-off also times in functional mode. On functional
+  paths it is -183.8 ps after placement and -392.3 ps after the tree (run top
+  14), led by clock gate enables, the banks' `retiring` inputs and
+  `array_addr`. The bank's timing views carry no input transition limit, so
+  repair left those wires unbuffered; the flow's constraints now set the
+  cells' 320 ps limit (commit bcd89af), which no finished run has taken yet.
+- The top has no finished layout. Run top 15's global route ends with no
+  overflow (64.8 um north band, the spine, the west band beside the banks and
+  the channels kept free of logic, a channel east of the last column, M7 not
+  derated). Its detailed route was still removing violations when the
+  session's work stopped (see the record), so the top has no GDS, no
+  `signoff run`, and no flat timing, top IR or top power on final views.
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
   own sweep holds its root gate open, passing empty rows at one a cycle. The
-  top's estimate on its tree database is 36.7% idle and 50.3% partial: its
-  clock network (the tree above the gates, the banks' tree and the 378
-  balancing buffers, all BUFx12) takes 5.0 mW of the 6.0 mW at idle.
+  top's estimate on the tree database of run top 11 was 36.7% idle and 50.3%
+  partial: its clock network (the tree above the gates, the banks' tree and
+  the 378 balancing buffers, all BUFx12) took 5.0 mW of the 6.0 mW at idle.
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
