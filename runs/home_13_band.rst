@@ -230,3 +230,35 @@ commit 545cb63 with the scripts of commit 68c1041 and the east channel.
   extra iteration 5, 2,174 at 10, 650 at 15 and 4 at 20. The route ended with
   no overflow after iteration 23 (1,555,164 um of wire, 16.5% of the derated
   resources used), in 57 minutes.
+
+Own checks on run top 15's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - database
+     - result
+   * - top grid IR at full load (``scripts/ir_floorplan.tcl``, estimate)
+     - floorplan
+     - VDD 1.360%, VSS 1.572% at the worst bank pin, limit 2.0%
+   * - ``make check-gating``
+     - tree
+     - 97.53% of flops behind a clock gate (191 ungated)
+   * - ``make check-vt``
+     - tree
+     - 0.33% SLVT
+   * - ``make check-utilization``
+     - tree
+     - channels 11.856 to 11.904 um, spine 11.880 um
+   * - ``make sim-scan-home``
+     - tree, final banks of run bank 8
+     - 19 chains shift (4,068 cycles)
+   * - ``make power-home PARASITICS=placement CLOCK_TREE=1``
+     - tree
+     - full load 13.37 mW of cells; idle 4.23 mW (31.7%, clock 3.49 mW) and
+       partial load 6.27 mW (46.9%), both FAIL against 15% and 40%
+
+The power figures fell from run top 11's 36.7% and 50.3% with the shorter tree
+(222 balancing buffers against 378), but the tree above the clock gates still
+runs in idle.

@@ -37,14 +37,14 @@ Figures that rest on the typical-only SRAM view are estimates.
 | top size | 12,000 planned, 24,000 limit | 33,141 cells at synthesis, **over the plan** (size bar 36,000 met) | top 14 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
 | top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
-| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.40% VDD, 1.55% VSS on the floorplan (estimate) | bank 8, top 1 |
+| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.36% VDD, 1.57% VSS on the floorplan of run top 15 (estimate) | bank 8, top 15 |
 | SLVT cells | at most 35% | bank 1.2%, top 0.33% after the tree | bank 8, top 15, `make check-vt` |
 | gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.53% | bank 8, top 15, `make check-gating` |
-| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); top 36.7% and 50.3%, **not met** (estimate on the tree database of run top 11: the clock network takes 5.0 of the 6.0 mW at idle) | `make power` |
+| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); top 31.7% and 46.9%, **not met** (estimate on the tree database of run top 15: the clock network takes 3.49 of the 4.23 mW at idle) | `make power` |
 | full-load power, bank | (3 mW per enabled SRAM) | 37.30 mW, 33.41 mW of it in the SRAMs | bank 8, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and the final bank netlist | bench `registers`, `signoff` gatesim |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
-| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,068 shift cycles) pass on the tree database of run top 11 with the final banks of run bank 8 | `make sim-scan-bank`, `make sim-scan-home` |
+| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,068 shift cycles) pass on the tree database of run top 15 with the final banks of run bank 8 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
@@ -82,16 +82,17 @@ Open, each in `signoff/pending` where it is a sign-off item:
   `signoff run`, and no flat timing, top IR or top power on final views.
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
   own sweep holds its root gate open, passing empty rows at one a cycle. The
-  top's estimate on the tree database of run top 11 was 36.7% idle and 50.3%
-  partial: its clock network (the tree above the gates, the banks' tree and
-  the 378 balancing buffers, all BUFx12) took 5.0 mW of the 6.0 mW at idle.
+  top's estimate on the tree database of run top 15 is 31.7% idle and 46.9%
+  partial (36.7% and 50.3% in run top 11): its clock network (the tree above
+  the gates, the banks' tree, and the 222 balancing buffers and the port's
+  delay chain, all BUFx12) takes 3.49 mW of the 4.23 mW at idle.
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
 - RTL freeze is not declared: the top's RTL still has to close timing.
 - `make ci` is longer than the 20-minute aim: the mutant checks alone take
   about 10 minutes at the bank and 10 to 20 at the top.
-- `make flat` and `make power-home` ran only on a placed top, and
+- `make flat` ran only on a placed top, and `make power-home` and
   `make sim-scan-home` on the top's tree database (all 19 chains shift).
 
 ## Building and testing
