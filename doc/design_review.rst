@@ -137,7 +137,9 @@ is tested, not that every variant of it is.
      - ``latency`` passes at 10 cycles. Open for timing: with the bank's
        timing views the top places at -154.5 ps (run top 7), and its worst
        paths are inside the north and west bands (register read select, marks
-       into the table), not on the crossing.
+       into the table), not on the crossing. In runs top 14 and 15 the worst
+       paths cross to the banks, on wires into bank inputs that repair left
+       unbuffered (no transition limit in the bank's views).
    * - R11
      - With VDD and VSS bumps alternating on a 50 um grid and one feed point a
        bump, the top's drop came to about 6% against a 1.8% share.
@@ -147,9 +149,11 @@ is tested, not that every variant of it is.
        checked on the floorplan.
      - IR run on the floorplan grid, sign-off IR at both levels
      - Run top 1: the first grid failed at 2.92% VDD and 3.05% VSS. The denser
-       grid gives 1.40% and 1.55% against 2.0% on the floorplan (estimates).
-       Sign-off IR at the bank is 0.25% against 0.4% (run bank 6); the top's
-       sign-off IR waits for its routed layout.
+       grid gives 1.40% and 1.55% against 2.0% on the floorplan, and 1.36% and
+       1.57% on the larger floorplan of run top 15 (estimates). Sign-off IR at
+       the bank is 0.30% VSS and 0.27% VDD against 0.4% (run bank 8). The top's
+       sign-off IR, fed at three points on each M9 strap under a bump's pad,
+       waits for its routed layout.
    * - S1
      - Slot 4 waits here on a younger overflowed holder, slot 9, while slot 9
        waits on slot 4 in another slice. Marks are local to one slice, so
@@ -224,4 +228,6 @@ still break any wait cycle.
 
 No review of the later changes is recorded yet: the top's route registers per
 port, its response queues per bank and port, the row of older slots computed
-per request, and the bank's rules for background accesses.
+per request, the bank's rules for background accesses, and the top's floorplan
+of runs top 13 to 15 (a 64.8 um north band, the west band beside the banks
+kept free of logic, and a channel east of the last column).

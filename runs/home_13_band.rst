@@ -262,3 +262,49 @@ Own checks on run top 15's databases:
 The power figures fell from run top 11's 36.7% and 50.3% with the shorter tree
 (222 balancing buffers against 378), but the tree above the clock gates still
 runs in idle.
+
+Run top 15's detailed route (eight threads) counted 29,869 violations after
+its first pass (39 minutes, up to 23 GB), 6,205 after the second (42 minutes)
+and 4,992 after the third (17 minutes). It was still running when the
+session's work stopped, so the top has no routed layout yet.
+
+Runs top 16 and 17: the transition limit
+----------------------------------------
+
+Run top 16 takes run top 14's placement and builds the tree with the flow's
+new 320 ps transition limit. Repair after the tree now buffers 475 nets with
+924 buffers (17 nets in run top 14). With ``scan_en`` and ``test_mode`` held
+at 0, the banks' ``retiring`` and ``array_addr`` inputs leave the worst
+endpoints, and the worst falls from -622.7 to -533.7 ps (TNS -29,211 to
+-19,597 ps). It was stopped in global route for run top 17.
+
+Run top 17 is ``make finish-home`` from the floorplan with the scripts of
+commit 6f747e9, on the RTL of commit 545cb63 in ``build/htm_home``. With the
+limit in force at placement too, repair there buffers 1,267 nets with 2,590
+buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS / TNS at SS (ps)
+     - notes
+   * - placement
+     - -351.6 / -4,337
+     - flow constraints (scan paths included)
+   * - clock tree
+     - -475.3 / -23,792; FF -126.5 / -499
+     - hold +20.8 SS, +14.7 FF; 4,559 hold buffers; registers 554 to 598 ps at
+       SS, banks late by 11 buffers; 48,302 cells, 7,683 um2, SLVT 0.3%
+   * - global route
+     - not timed
+     - no overflow in the final count (1 grid cell at extra iteration 25),
+       1,605,539 um of wire, 17.0% of the derated resources used
+
+After the tree the worst endpoints, with the test pins held at 0, are still the
+scan paths (-475.3 ps into ``u_bank3/scan_in[0]``, -369.5 ps to
+``scan_out[6]``), which stay too long for the 440 ps port budget that sign-off
+also gives the scan ports in functional mode even when buffered, then a clock
+gate's enable (-437.8 ps) and ``wake_q[0]`` (-211.5 ps, from the bank's
+``rsp_valid``). The make was stopped once global route had written its stamp,
+so the next build resumes at the route stage.

@@ -434,11 +434,32 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_13_band`
    * - top 15
      - as top 14
-     - scripts of commit 68c1041 with a channel east of the last column (commit 6f747e9); placement, clock tree, global route with no overflow after 23 extra iterations
+     - scripts of commit 68c1041 with a channel east of the last column (commit 6f747e9); placement, clock tree, global route with no overflow after 23 extra iterations; detailed route stopped after its third pass
      - -421.6 placed
      - -11,772 placed
-     - see the record
+     - not recorded
      - 3,056 in a short global route; 0 in the flow's global route
-     - see the record
-     - see the record
+     - 4,992 router violations after the third pass, not finished
+     - not recorded
      - :doc:`home_13_band`
+   * - top 16
+     - as top 14
+     - run top 14's placement; clock tree with the flow's 320 ps transition limit (commit bcd89af); stopped in global route
+     - -533.7 after the tree (test pins held at 0)
+     - -19,597 after the tree
+     - clean (4,179 hold buffers)
+     - not reached
+     - not routed
+     - not recorded
+     - :doc:`home_13_band`
+   * - top 17
+     - as top 14
+     - ``make finish-home`` with the scripts of commit 6f747e9: placement, clock tree, global route with no overflow; stopped at the route stage
+     - -351.6 placed; -475.3 after the tree
+     - -4,337 placed; -23,792 after the tree
+     - +20.8 SS, +14.7 FF after the tree (4,559 hold buffers)
+     - 0 in the flow's global route
+     - not routed
+     - 7,683 um2 of standard cells and 48,302 cells after the tree
+     - :doc:`home_13_band`
+

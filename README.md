@@ -21,8 +21,9 @@ ports, registers and every outcome where requests meet in
 Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
 figures are from run bank 8, built by the RTL and scripts of commit 05fffee
 (`runs/signoff.csv` holds its sign-off figures); the top's are from runs top
-14 and 15, on the RTL of commit 545cb63 with the scripts of commit 68c1041
-(run top 15 with the east channel of commit 6f747e9).
+14, 15 and 17, on the RTL of commit 545cb63 with the scripts of commit 68c1041
+(run top 15 with the east channel of commit 6f747e9, and run top 17 with the
+scripts of commit 6f747e9).
 Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
@@ -30,9 +31,9 @@ Figures that rest on the typical-only SRAM view are estimates.
 | throughput | at least 1.95 requests per cycle | 1.983 | bench `workload` |
 | request to response without contention | at most 12 cycles | 10 | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | **not met**: -421.6 ps on the present floorplan, scan paths into the banks included; -183.8 ps on functional paths on the floorplan without the east channel | top 15, top 14 |
+| top setup at SS after placement | no worse than -56 ps | **not met**: -351.6 ps with the present flow, scan paths into the banks included (-421.6 ps without the transition limit); -183.8 ps on functional paths without the east channel | top 17, top 15, top 14 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
-| top setup / hold | 0 at SS and FF | **not met**: after the tree -622.7 ps setup at SS (scan paths; -392.3 ps on a clock gate's enable), hold +20.4 ps at SS and +14.7 ps at FF | top 14 |
+| top setup / hold | 0 at SS and FF | **not met**: after the tree -475.3 ps setup at SS (scan paths; -437.8 ps on a clock gate's enable), hold +20.8 ps at SS and +14.7 ps at FF; no routed layout | top 17 |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
 | top size | 12,000 planned, 24,000 limit | 33,141 cells at synthesis, **over the plan** (size bar 36,000 met) | top 14 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
@@ -66,20 +67,21 @@ fail on a bad input.
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top's setup slack. After placement it is -421.6 ps at SS (run top 15),
-  led by scan paths from the scan ports over 500 um wires into the banks'
-  `scan_in` pins, which sign-off also times in functional mode. On functional
-  paths it is -183.8 ps after placement and -392.3 ps after the tree (run top
-  14), led by clock gate enables, the banks' `retiring` inputs and
-  `array_addr`. The bank's timing views carry no input transition limit, so
-  repair left those wires unbuffered; the flow's constraints now set the
-  cells' 320 ps limit (commit bcd89af), which no finished run has taken yet.
-- The top has no finished layout. Run top 15's global route ends with no
-  overflow (64.8 um north band, the spine, the west band beside the banks and
-  the channels kept free of logic, a channel east of the last column, M7 not
-  derated). Its detailed route was still removing violations when the
-  session's work stopped (see the record), so the top has no GDS, no
-  `signoff run`, and no flat timing, top IR or top power on final views.
+- The top's setup slack. After placement it is -351.6 ps at SS with the
+  present flow (run top 17) and -475.3 ps after the tree, led by scan paths
+  from the scan ports over 500 um wires into the banks' `scan_in` pins, which
+  sign-off also times in functional mode with the 440 ps mesh budget, then a
+  clock gate's enable (-437.8 ps) and `wake_q[0]` (-211.5 ps). The flow's
+  320 ps transition limit (commit bcd89af) now buffers the wires into the
+  banks, which the bank's timing views left unlimited, and took the banks'
+  `retiring` and `array_addr` inputs off the worst list (run top 16).
+- The top has no finished layout. The global routes of runs top 15 and 17
+  end with no overflow (64.8 um north band, the spine, the west band beside
+  the banks and the channels kept free of logic, a channel east of the last
+  column, M7 not derated). Run top 15's detailed route still had 4,992
+  violations after its third pass (98 minutes) when the session's work
+  stopped, so the top has no GDS, no `signoff run`, and no flat timing, top
+  IR or top power on final views.
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
   own sweep holds its root gate open, passing empty rows at one a cycle. The
   top's estimate on the tree database of run top 15 is 31.7% idle and 46.9%
