@@ -1,5 +1,5 @@
-Top 13 and 14: a taller north band
-====================================
+Top 13 to 17: a taller north band and an east channel
+======================================================
 
 Run top 12's global route kept its overflow through fifteen extra iterations.
 Its congestion reports (the router writes one every five iterations) list
@@ -277,6 +277,12 @@ new 320 ps transition limit. Repair after the tree now buffers 475 nets with
 at 0, the banks' ``retiring`` and ``array_addr`` inputs leave the worst
 endpoints, and the worst falls from -622.7 to -533.7 ps (TNS -29,211 to
 -19,597 ps). It was stopped in global route for run top 17.
+
+.. figure:: home_17_cts.png
+
+   Run top 17 after the tree (``make report-home STAGE=4_cts``): the north
+   band, the west band beside the banks (hatched, a soft blockage), and the
+   channels, the east channel and the spine.
 
 Run top 17 is ``make finish-home`` from the floorplan with the scripts of
 commit 6f747e9, on the RTL of commit 545cb63 in ``build/htm_home``. With the
