@@ -264,9 +264,22 @@ The power figures fell from run top 11's 36.7% and 50.3% with the shorter tree
 runs in idle.
 
 Run top 15's detailed route (eight threads) counted 29,869 violations after
-its first pass (39 minutes, up to 23 GB), 6,205 after the second (42 minutes)
-and 4,992 after the third (17 minutes). It was still running when the
-session's work stopped, so the top has no routed layout yet.
+its first pass (39 minutes, up to 23 GB), 6,205 after the second (42 minutes),
+4,992 after the third (17 minutes), then 196, 27 and 21, where it stayed from
+the sixth pass on, at about three minutes a pass. The router's report after
+the fifth pass lists 21 shorts, all on M6 against ``u_bank5``::
+
+    violation type: Short
+        srcs: inst:u_bank5 net:bank_array_rdata\[161\]
+        bbox = (357.3650, 148.0960) - (357.3840, 148.1280) on Layer M6
+
+They stand in a line 1.1 um inside the bank's east edge. The bank's abstract
+obstructs M6 only from 1.08 to 117.72 um of its 118.8 um width, so the router
+uses the strip along the edge, and its shapes there reach 15 to 19 nm into the
+obstruction. The router was still at 21 when the session's work stopped, so
+the top has no routed layout yet. The route stage now obstructs the banks'
+edge strips on M1 to M6 before detailed routing (``flow/htm_home/drt_pre.tcl``,
+commit after 91bad71); no detailed route has run with it yet.
 
 Runs top 16 and 17: the transition limit
 ----------------------------------------

@@ -78,10 +78,14 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - The top has no finished layout. The global routes of runs top 15 and 17
   end with no overflow (64.8 um north band, the spine, the west band beside
   the banks and the channels kept free of logic, a channel east of the last
-  column, M7 not derated). Run top 15's detailed route still had 4,992
-  violations after its third pass (98 minutes) when the session's work
-  stopped, so the top has no GDS, no `signoff run`, and no flat timing, top
-  IR or top power on final views.
+  column, M7 not derated). Run top 15's detailed route fell from 29,869
+  violations to 21 in six passes (about two hours) and stayed there: shorts
+  on M6 in the 1.08 um strip along a bank's edge that the bank's abstract
+  leaves unobstructed. The route stage now obstructs those strips
+  (`flow/htm_home/drt_pre.tcl`), not yet run. The top has no GDS, no
+  `signoff run`, and no flat timing, top IR or top power on final views.
+  `build/htm_home` holds run top 17 through global route, so `make` resumes
+  at the route stage.
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
   own sweep holds its root gate open, passing empty rows at one a cycle. The
   top's estimate on the tree database of run top 15 is 31.7% idle and 46.9%
