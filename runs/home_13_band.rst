@@ -279,7 +279,7 @@ uses the strip along the edge, and its shapes there reach 15 to 19 nm into the
 obstruction. The router was still at 21 when the session's work stopped, so
 the top has no routed layout yet. The route stage now obstructs the banks'
 edge strips on M1 to M6 before detailed routing (``flow/htm_home/drt_pre.tcl``,
-commit after 91bad71); no detailed route has run with it yet.
+commit a77bd36); no detailed route has run with it yet.
 
 Runs top 16 and 17: the transition limit
 ----------------------------------------
