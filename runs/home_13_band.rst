@@ -266,7 +266,7 @@ runs in idle.
 Run top 15's detailed route (eight threads) counted 29,869 violations after
 its first pass (39 minutes, up to 23 GB), 6,205 after the second (42 minutes),
 4,992 after the third (17 minutes), then 196, 27 and 21, where it stayed from
-the sixth pass on, at about three minutes a pass. The router's report after
+the sixth to the tenth pass, at about three minutes a pass, and was stopped. The router's report after
 the fifth pass lists 21 shorts, all on M6 against ``u_bank5``::
 
     violation type: Short

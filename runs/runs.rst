@@ -434,12 +434,12 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_13_band`
    * - top 15
      - as top 14
-     - scripts of commit 68c1041 with a channel east of the last column (commit 6f747e9); placement, clock tree, global route with no overflow after 23 extra iterations; detailed route stopped after its third pass
+     - scripts of commit 68c1041 with a channel east of the last column (commit 6f747e9); placement, clock tree, global route with no overflow after 23 extra iterations; detailed route stopped at 21 violations after its tenth pass
      - -421.6 placed
      - -11,772 placed
      - not recorded
      - 3,056 in a short global route; 0 in the flow's global route
-     - 4,992 router violations after the third pass, not finished
+     - 21 router violations (M6 shorts along a bank's edge) from the sixth pass on, not finished
      - not recorded
      - :doc:`home_13_band`
    * - top 16
@@ -454,7 +454,7 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_13_band`
    * - top 17
      - as top 14
-     - ``make finish-home`` with the scripts of commit 6f747e9: placement, clock tree, global route with no overflow; stopped at the route stage
+     - ``make finish-home`` with the scripts of commit 6f747e9: placement, clock tree, global route with no overflow; then ``make route-home`` with the banks' edge strips obstructed (commit a77bd36), running when the session's work stopped
      - -351.6 placed; -475.3 after the tree
      - -4,337 placed; -23,792 after the tree
      - +20.8 SS, +14.7 FF after the tree (4,559 hold buffers)
