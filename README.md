@@ -79,10 +79,11 @@ Open, each in `signoff/pending` where it is a sign-off item:
   end with no overflow (64.8 um north band, the spine, the west band beside
   the banks and the channels kept free of logic, a channel east of the last
   column, M7 not derated). Run top 15's detailed route fell from 29,869
-  violations to 21 in six passes (about two hours) and stayed there for four more: shorts
-  on M6 in the 1.08 um strip along a bank's edge that the bank's abstract
-  leaves unobstructed. The route stage now obstructs those strips
-  (`flow/htm_home/drt_pre.tcl`), not yet run. The top has no GDS, no
+  violations to 21 in six passes (about two hours) and stayed there for four
+  more: shorts on M6 in the 1.08 um strip along a bank's edge that the bank's
+  abstract leaves unobstructed. The route stage now obstructs those strips
+  (`flow/htm_home/drt_pre.tcl`), and run top 17's detailed route with it had
+  not ended when the session's work stopped. The top has no GDS, no
   `signoff run`, and no flat timing, top IR or top power on final views.
   `build/htm_home` holds run top 17 through global route, so `make` resumes
   at the route stage.
