@@ -277,9 +277,12 @@ They stand in a line 1.1 um inside the bank's east edge. The bank's abstract
 obstructs M6 only from 1.08 to 117.72 um of its 118.8 um width, so the router
 uses the strip along the edge, and its shapes there reach 15 to 19 nm into the
 obstruction. The router was still at 21 when the session's work stopped, so
-the top has no routed layout yet. The route stage now obstructs the banks'
-edge strips on M1 to M6 before detailed routing (``flow/htm_home/drt_pre.tcl``,
-commit a77bd36); no detailed route has run with it yet.
+the top has no routed layout yet. A hook that obstructs the banks' edge strips
+on M1 to M6 before detailed routing (commit a77bd36) was tried on run top 17:
+its first pass ended with 767,014 violations, against 29,869 for run top 15,
+so it was stopped and the hook taken out of the route stage again. What the
+obstructions collide with (the grid's connections to the banks' supply pins
+are the first suspect) was not examined.
 
 Runs top 16 and 17: the transition limit
 ----------------------------------------

@@ -454,7 +454,7 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_13_band`
    * - top 17
      - as top 14
-     - ``make finish-home`` with the scripts of commit 6f747e9: placement, clock tree, global route with no overflow; then ``make route-home`` with the banks' edge strips obstructed (commit a77bd36), running when the session's work stopped
+     - ``make finish-home`` with the scripts of commit 6f747e9: placement, clock tree, global route with no overflow; then ``make route-home`` with the banks' edge strips obstructed (commit a77bd36): 767,014 violations after the first pass, stopped
      - -351.6 placed; -475.3 after the tree
      - -4,337 placed; -23,792 after the tree
      - +20.8 SS, +14.7 FF after the tree (4,559 hold buffers)

@@ -33,9 +33,8 @@ cts-home: place-home
 grt-home: cts-home
 	$(call stage,htm_home,grt,$(home_grt_inputs),do-5_1_grt)
 
-# The detailed router's hook obstructs the banks' edge strips (flow/htm_home/drt_pre.tcl).
 route-home: grt-home
-	$(call stage,htm_home,route,build/htm_home/grt.stamp flow/htm_home/drt_pre.tcl,PRE_DETAIL_ROUTE_TCL=flow/htm_home/drt_pre.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
+	$(call stage,htm_home,route,build/htm_home/grt.stamp,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
 
 eco-home: route-home
 	$(call stage,htm_home,eco,$(call eco_inputs,htm_home),$(call eco_run,htm_home),,$(call eco_apply,htm_home))

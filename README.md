@@ -81,9 +81,9 @@ Open, each in `signoff/pending` where it is a sign-off item:
   column, M7 not derated). Run top 15's detailed route fell from 29,869
   violations to 21 in six passes (about two hours) and stayed there for four
   more: shorts on M6 in the 1.08 um strip along a bank's edge that the bank's
-  abstract leaves unobstructed. The route stage now obstructs those strips
-  (`flow/htm_home/drt_pre.tcl`), and run top 17's detailed route with it had
-  not ended when the session's work stopped. The top has no GDS, no
+  abstract leaves unobstructed. Obstructing those strips before the detailed
+  route (run top 17) gave 767,014 violations after the first pass, so that
+  hook was taken out again. The top has no GDS, no
   `signoff run`, and no flat timing, top IR or top power on final views.
   `build/htm_home` holds run top 17 through global route, so `make` resumes
   at the route stage.
