@@ -33,8 +33,11 @@ cts-home: place-home
 grt-home: cts-home
 	$(call stage,htm_home,grt,$(home_grt_inputs),do-5_1_grt)
 
+# Run top 15's detailed route reached 21 violations at its fifth pass and kept them to its tenth,
+# at one to four minutes a pass, so the router stops after twelve passes instead of 64; what is
+# left is reported by the route stage's DRC report and repaired after it.
 route-home: grt-home
-	$(call stage,htm_home,route,build/htm_home/grt.stamp,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
+	$(call stage,htm_home,route,build/htm_home/grt.stamp,DETAILED_ROUTE_END_ITERATION=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
 
 eco-home: route-home
 	$(call stage,htm_home,eco,$(call eco_inputs,htm_home),$(call eco_run,htm_home),,$(call eco_apply,htm_home))
