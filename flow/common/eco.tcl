@@ -57,13 +57,14 @@ foreach line [split [read $channel] "\n"] {
   if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
     set net [get_nets -quiet -of_objects [get_pins $pin_name]]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] 1
+      dict set slew_drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
     }
   }
 }
 close $channel
-foreach name [dict keys $slew_drivers] {
-  set inst [$block findInst $name]
+# The drivers are kept as database instances: a name from the timer, with its escaped brackets,
+# is not found by name in the database (run top 17).
+foreach inst [dict keys $slew_drivers] {
   set twin [fastest_twin [$inst getMaster]]
   if {$twin ne [$inst getMaster]} {
     $inst swapMaster $twin
