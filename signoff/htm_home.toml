@@ -42,6 +42,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by odb after synthesis"
 
+# clock-domain crossings between clk and reg_clk, and the asynchronous resets (specification,
+# Clocks and port budgets; interface specification, register port)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.core_ack", "u_reg_port.core_req"]
+reason = "the register port's request and acknowledge, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.sync_stage1", "u_reg_reset.sync_stage2"]
+reason = "register-port reset, asserted asynchronously and released through its synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.sync_stage1", "u_core_reset.sync_stage2", "u_core_reset_reg.sync_stage1", "u_core_reset_reg.sync_stage2"]
+reason = "core reset, asserted asynchronously and released through its synchronizer on clk, and through a second one on reg_clk for the register side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr_q", "u_reg_port.hold_wdata"]
+to = ["u_reg_core.write_q", "u_reg_core.addr_q", "u_reg_core.wdata_q", "u_reg_core.read_select_q"]
+reason = "the request's write bit, address and data are held stable while core_req is high; the core side loads them on start_access, which follows from the core_req synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data are held stable while core_ack is high; the register side loads them after the core_ack synchronizer"
+
 [[macro]]
 name = "fakeram_256x64"
 
