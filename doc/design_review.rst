@@ -45,7 +45,7 @@ is tested, not that every variant of it is.
        macros scheduled apart. Victims with no open slot dropped.
      - pipeline model, bench runs ``hazards`` and ``workload``
      - ``pipe_safety`` passes. ``hazards`` and ``workload`` pass, the
-       workload at 1.983 requests per cycle.
+       workload at 1.985 requests per cycle.
    * - R3
      - A commit answered at once can be followed by bank aborts of the same
        slot decided with the old ``retiring`` vector, so another slot is
@@ -68,7 +68,7 @@ is tested, not that every variant of it is.
        most two slots.
      - bench run ``latency`` with every bank sweeping, partial-load power
        script
-     - ``latency`` passes, with lone requests answered in 10 cycles. The
+     - ``latency`` passes, with lone requests answered in at most 11 cycles. The
        partial-load power script (``make power``) gives 45.3% of full load
        at the bank against at most 40% (run bank 8): the root gate stays open
        in 83.9% of partial-load cycles, and an active sweep, which passes
@@ -134,7 +134,7 @@ is tested, not that every variant of it is.
      - Latency recounted from the pins, spine register dropped, route
        registers in the north band above each column.
      - bench run ``latency``, placed timing of the crossing paths
-     - ``latency`` passes at 10 cycles. Open for timing: with the bank's
+     - ``latency`` passes at 11 cycles. Open for timing: with the bank's
        timing views the top places at -154.5 ps (run top 7), and its worst
        paths are inside the north and west bands (register read select, marks
        into the table), not on the crossing. In runs top 14 and 15 the worst

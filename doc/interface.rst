@@ -217,10 +217,10 @@ Latency
 
 Latency is counted in ``clk`` edges from the edge that accepts the request to
 the first edge at which its response is valid on the pins. With both response
-channels ready and no other traffic, a read, write or evict takes 9 cycles. It
-takes 10 or 11 when it meets the background work of its bank (a sweep row or a
-victim drain), which can hold its issue for one or two slots. A commit or abort and every
-request answered by the transaction table take 9 cycles as well. When a
+channels ready and no other traffic, a read, write or evict takes 10 cycles. It
+takes 11 or 12 when it meets the background work of its bank (a sweep row or a
+victim drain), which can hold its issue for one or two slots. A commit or abort
+and every request answered by the transaction table take 9 cycles. When a
 response channel is not ready, responses wait in the block and requests stop
 being accepted once its buffers are full. The bound of the requirements is 12.
 
@@ -550,7 +550,7 @@ credits, so no ready signal crosses the partition boundary.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock; synchronized core reset from the top, used synchronously
+     - core clock; core reset from a register of the top, used synchronously
    * - ``wake``
      - in
      - 1
@@ -648,3 +648,15 @@ credits, so no ready signal crosses the partition boundary.
      - in, out
      - 2, 2
      - the bank's two scan chains
+
+The top takes every response output of a bank on the edge that ends the cycle
+of its ``rsp_valid``, so ``rsp_valid`` and the response word need to be valid
+for that one cycle only, and a bank may answer in back-to-back cycles. The top
+returns ``rsp_credit`` for a response once it has left the top's queue, at the
+earliest three cycles after the cycle in which the response was valid on the
+bank's pins.
+
+``rst_n`` follows the top's core reset synchronizer one edge later, through a
+register per bank, so it is low for at least two edges. The top raises
+``wake`` on the edge on which ``rst_n`` falls and holds it until ``clear_done``,
+so the bank's root gate passes the reset.

@@ -38,18 +38,19 @@ read or write is written back into its way four slots after the read. A miss
 with no empty way takes a victim, whose open slots go to the victim buffer and
 later drain into both signature rows of the victim's line.
 
-The response crosses back to the top into a queue for its bank and port. The
-top applies its side effects to the table (aborts, possible-cycle marks,
-overflowed slots, wait counts) and sends it out on the response channel of the
-request's port. A commit or core abort makes the slot retiring, every bank
-sweeps the slot's bits out of its macros in the background, and the slot is
-free once all eight banks report it swept.
+The response crosses back to the top into the arrival registers of its bank,
+and then joins a queue for its bank and port. The top applies its side effects
+to the table (aborts, possible-cycle marks, overflowed slots, wait counts) and
+sends it out on the response channel of the request's port. A commit or core
+abort makes the slot retiring, every bank sweeps the slot's bits out of its
+macros in the background, and the slot is free once all eight banks report it
+swept.
 
 For example, slot 4 (age 100) reads line 0x1234 while slot 9 (age 200) holds
 it as writer. Bank 4 finds a read against a younger writer that has not
 overflowed, so it aborts slot 9, rewrites the entry as readers with slot 4
 alone, and grants. The top pulses ``abort_slots[9]`` and marks slot 9 aborted
-in the table. Nine cycles after the request was taken, the grant leaves on the
+in the table. Ten cycles after the request was taken, the grant leaves on the
 response channel.
 
 Pipeline and latency
@@ -93,23 +94,27 @@ at which its response is valid on the pins.
        choice, response register at the pin
    * - 7
      - bank, then spine to north band
-     - ECC encode and SRAM write, response crossing into the top's response
-       queue for that bank and port
+     - ECC encode and SRAM write, response crossing into the top's arrival
+       registers and response queue entries for that bank
    * - 8
      - top, north band
-     - table side effects, status rewrite, response select of the port,
-       output register
+     - table side effects, status rewrite, the entry joins the response queue
+       of its port
    * - 9
+     - top, north band
+     - response select of the port, output register
+   * - 10
      - top, north band
      - response on the pins
 
-An uncontended read, write or evict therefore takes 9 cycles. Background work
+An uncontended read, write or evict therefore takes 10 cycles. Background work
 in its bank (a victim drain or a sweep row) can hold its issue back by one or
-two slots (see Issue below), so it takes at most 11 cycles, against the bound
-of 12. Requests that the table answers leave after the same 9 cycles through
-the answer queue. The cycles 2 and 7 carry nothing but the crossing, so the
-wire from the north band to the spine has a full cycle in each direction with
-registers at both ends.
+two slots (see Issue below), so it takes at most 12 cycles, which is the bound.
+Requests that the table answers leave after 9 cycles through the answer queue,
+a cycle ahead of a bank's answer. The cycles 2 and 7 carry nothing but the
+crossing, so the wire from the north band to the spine has a full cycle in each
+direction with registers at both ends. At the top end of cycle 7 no clock gate
+takes its enable from the crossing (see Transaction table).
 
 Bank
 ----
@@ -275,15 +280,19 @@ valid pipeline stage, an active sweep, a victim-buffer entry, an active engine
 or an output pulse) and by its reset. The bank registers ``rst_n`` once behind
 the gate and fans the reset out from that flop.
 
-The top registers ``wake`` for each bank, one cycle ahead of the edge on
-which the bank must sample something new, and lowers it as soon as the bank's
-own ``busy`` can hold the gate. It is high while a request for the bank waits
-at a port head or in the bank's route registers, while a request credit is
-still owed, in the cycle of a response from the bank and while one waits in its
-response queues, during an MBIST run or array access, and from a reset until
-the bank's ``clear_done``. A response credit leaves the cycle after its entry,
-and that is the cycle this wake opens. Once a request has entered the bank's
-queue, its ``busy`` takes over.
+The top registers ``wake`` for each bank, one cycle ahead of the edge on which
+the bank must sample something new, and lowers it as soon as the bank's own
+``busy`` can hold the gate. It is high while a request for the bank waits at a
+port head or in the bank's route registers, while a request credit is still
+owed, in the cycle in which a response of the bank lands and while one waits in
+its response queues, during an MBIST run or array access, and from a reset
+until the bank's ``clear_done``. A response credit leaves the cycle after its
+entry, and that is the cycle this wake opens. Once a request has entered the
+bank's queue, its ``busy`` takes over. The bank's ``rsp_valid`` pin reaches
+``wake`` only through its landed copy. No edge is missed that way, because the
+only thing that a response leads the bank to sample is the credit of its queue
+entry, and the entry is pending up to the cycle in which it leaves, one cycle
+ahead of its credit.
 
 A change of ``retiring`` raises ``wake`` of every bank for two cycles. The first
 open edge loads the bank's copy, and on the second the sweep takes on a slot
@@ -355,22 +364,37 @@ open does not change whether a read or write goes to a bank. Port 1's bit for a
 slot that port 0 opens in the same cycle is set from port 0's age whether or not
 port 0 goes ahead, because a slot that stays free holds nothing in any bank.
 
-A response from a bank is written straight into the response queue of its bank
-and port. Each queue has as many entries as the bank's response credits,
-``RESPONSE_CREDITS``, and returns a credit from a register in the cycle after
-an entry leaves. In the cycle after arrival the table applies the response's
-side effects whatever the response channel does: aborts of younger holders,
-marks of the younger slots behind a NACK, new overflowed slots, and the wait
-count. A NACK of a marked slot, or one at the wait limit, is rewritten as an
-abort of the requester in its queue entry. Each response channel takes the
-queue heads of its port and the table's answer queue in round-robin order into
-its output register. The round robin reads a copy of each queue's valid bit, a
-flop of its own beside the select, so that the queue counts above the columns
-reach only their own queues. The sources that come ahead of each source follow
-from the round robin's register alone, so each choice is a single test of the
-valid bits against a mask. The test for any mark in a response is taken as the
-response arrives and kept beside the marks, so the rewrite and the table effects
-start from flops.
+A response from a bank lands in registers of the bank's arrival stage at the
+top. The valid bit is a plain register that loads on every edge. A bank can
+answer in back-to-back cycles, so the rest of the response must be taken on the
+same edge as its valid. It loads on every edge while the bank owes a response,
+a count that the top keeps from its route register's sends and the landed valid
+bits, so the clock gates of these registers take their enable from registers
+beside them and not from the long wire from the bank. The slot, marks, holder
+aborts, overflowed slots and the decoded status go to the arrival registers,
+and slot, request id, line and status to the free entry of each port's response
+queue, which follows the pins while the bank owes a response. The slot is
+decoded and the test for any mark is taken on the way in, so the rewrite and
+the table effects start from flops.
+
+In the cycle after a response was on the pins, when its valid has landed, the
+table applies its side effects whatever the response channel does: aborts of
+younger holders, marks of the younger slots behind a NACK, new overflowed
+slots, and the wait count. A NACK of a marked slot, or one at the wait limit,
+is rewritten as an abort of the requester in its queue entry, and the entry
+joins the queue of its port, to be offered from the next cycle. Each queue has
+as many entries as the bank's response credits, ``RESPONSE_CREDITS``, and
+returns a credit from a register in the cycle after an entry leaves. The
+landing needs no entry of its own, because the bank takes a response's credit
+when the request issues. A credit comes back to the bank's count eight cycles
+after the issue that took it, so three credits allow 3/8 of a response per
+cycle and port, three times a bank's share at full load (1/8). Each response
+channel takes the queue heads of its port and the table's answer queue in
+round-robin order into its output register. The round robin reads a copy of
+each queue's valid bit, a flop of its own beside the select, so that the queue
+counts above the columns reach only their own queues. The sources that come
+ahead of each source follow from the round robin's register alone, so each
+choice is a single test of the valid bits against a mask.
 
 The wait counter of a slot counts the NACKs caused by younger slots (those
 whose response carries marks) since the slot's last grant, up to the limit in
@@ -505,6 +529,19 @@ so a short pulse is not missed. Each reset has its own synchronizer with
 asynchronous assertion, which also forces the port handshake outputs low at
 once. What each reset does alone is given in the interface specification.
 
+The core reset reaches each bank from a plain register of its own, loaded from
+the synchronizer on every edge, so the reset has a whole cycle to cross to the
+far banks. A bank therefore enters and leaves reset one edge after the
+synchronizer. After the shortest reset, a bank in mid-traffic can still send a
+credit, a response or its ``clear_done`` from before its reset in the cycle
+after the synchronizer releases. The top's own logic is held in reset for that
+edge too, by the AND of the synchronizer's output and a register of it, while
+assertion still reaches the handshake outputs at once. Without that edge the
+top could count such a credit or response after the reset, or take the banks'
+old ``clear_done`` for the end of the clear and raise ``req*_ready`` too early.
+Synthesis keeps the eight equal registers apart, so that placement can put each
+beside its bank.
+
 Port budgets count from the mean clock arrival at the registers. Every
 functional port of the block ends at a register in one of the bands of the top,
 so the top keeps the whole inside part of each budget and the banks take none
@@ -531,14 +568,15 @@ frees reaches the bank from a register in the next cycle.
      - 2,467 ps
      - register block in the west band
 
-Between the levels, cycle 2 runs from a route register to the input register
-of a bank and cycle 7 from the response register of the bank to a response
-queue. Both registers on the bank side sit at the pins. Registers in a bank
-are clocked through its root clock gate and its own tree, so they see the clock
-later than the ``clk`` pin of the bank by the delay of the gate and the tree.
-The top clocks its route registers and response queues to the latency published
-with the bank, but it matches that latency only as well as its own tree does at
-each corner, and whatever is left over falls on the top side of the crossing.
+Between the levels, cycle 2 runs from a route register to the input register of
+a bank and cycle 7 from the response register of the bank to the arrival
+registers and queue entries of the top. Both registers on the bank side sit at
+the pins. Registers in a bank are clocked through its root clock gate and its
+own tree, so they see the clock later than the ``clk`` pin of the bank by the
+delay of the gate and the tree. The top clocks its route registers and arrival
+registers to the latency published with the bank, but it matches that latency
+only as well as its own tree does at each corner, and whatever is left over
+falls on the top side of the crossing.
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +959,10 @@ These remain open.
   from one slot's ``marked_q`` through the table check into other slots'
   ``marked_q`` and ``swept_q``, and from a bank's ``rsp_valid`` into the gate
   enable of the bank's ``wake`` register. After the clock tree, setup is at
-  -478.1 ps (TNS -152,824 ps), led by that ``rsp_valid`` path.
+  -478.1 ps (TNS -152,824 ps), led by that ``rsp_valid`` path. No clock
+  gate of the top now takes its enable from a bank's response pins, and every
+  bank's ``rst_n`` starts at a plain register (see Transaction table and Clocks
+  and port budgets), which no placement run has measured yet.
 * The first top RTL had 64,149 cells against 12,000 planned and a limit of
   24,000 (run top 2). The present top synthesizes to 33,333 cells (run top
   10; ``signoff`` design figure), above the planned 24,000 and within the size

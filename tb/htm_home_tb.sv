@@ -637,8 +637,8 @@ module htm_home_tb;
       if (entry.prediction.from_table || status == ST_NACK_RETIRING || status == ST_ABORTED || status == ST_COMMITTED) begin
         if (latency != 9) fail($sformatf("%s of slot %0d answered %s by the table in %0d cycles, expected 9",
                                          op_name(entry.item.op), entry.item.slot, status_name(status), latency));
-      end else if (latency < 9 || latency > 10) begin
-        fail($sformatf("uncontended %s of line 0x%09h (bank %0d) answered in %0d cycles, expected 9 or 10",
+      end else if (latency < 10 || latency > 11) begin
+        fail($sformatf("uncontended %s of line 0x%09h (bank %0d) answered in %0d cycles, expected 10 or 11",
                        op_name(entry.item.op), entry.item.line, line_bank(entry.item.line), latency));
       end
     end

@@ -87,7 +87,7 @@ module wake_causes;
       events[b][0] = (bench.dut.head_valid[0] & bench.dut.head_bank_select[0][b])
                      | (bench.dut.head_valid[1] & bench.dut.head_bank_select[1][b]);
       events[b][1] = bench.dut.dispatch_busy[b];
-      events[b][2] = bench.dut.bank_rsp_valid[b];
+      events[b][2] = bench.dut.landed[b];
       events[b][3] = bench.dut.arrival_pending[b];
       events[b][4] = rises != 32'd0;
       events[b][5] = falls != 32'd0;

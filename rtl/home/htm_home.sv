@@ -1,8 +1,9 @@
 // Conflict home of one L3 slice. Requests from the two mesh-stop ports are checked
 // against the transaction table, and reads, writes and evicts are routed by line[2:0]
 // to one of the eight bank partitions, which decide conflicts and answer on credits.
-// Table answers and bank answers meet in a round-robin select per response channel, so
-// an uncontended request is answered 9 cycles after it is taken.
+// Bank responses land in registers of their arrival stage before anything reads them.
+// Table answers and bank answers meet in a round-robin select per response channel, so an
+// uncontended request is answered 10 cycles after it is taken, or 9 when the table answers.
 module htm_home (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,8 +46,11 @@ module htm_home (
   localparam int ENTRY = 77;
 
   // resets
+  logic                         core_sync_rst_n;
+  logic                         core_late_rst_n_q;
   logic                         core_rst_n;
   logic                         core_reset;
+  logic [7:0]                   bank_rst_n_q;
   logic                         reg_rst_sync_n;
   logic                         core_reset_reg_n;
 
@@ -137,17 +141,16 @@ module htm_home (
   logic [7:0][31:0]             effect_marks;
   logic [7:0][31:0]             effect_grant;
   logic [7:0][31:0]             effect_wait_nack;
-  logic [31:0]                  holder_abort_q;
-  logic [31:0]                  holder_abort_next;
-  logic [31:0]                  overflow_q;
-  logic [31:0]                  overflow_next;
+  logic [7:0][31:0]             holder_abort;
+  logic [7:0][31:0]             new_overflow;
+  logic [7:0]                   landed;
   logic [31:0]                  bank_abort;
+  logic [31:0]                  bank_overflow;
   logic [31:0]                  bank_marks;
   logic [31:0]                  bank_grant;
   logic [31:0]                  bank_wait_nack;
   logic [7:0][1:0]              arrival_valid;
   logic [7:0][1:0][47:0]        arrival_word;
-  logic [7:0][1:0]              arrival_rewrite;
   logic [7:0][1:0]              arrival_taken;
   logic [7:0][1:0]              rsp_credit;
   logic [7:0]                   arrival_pending;
@@ -160,7 +163,6 @@ module htm_home (
   logic [1:0][4:0]              decide_slot;
   logic [1:0][8:0]              source_valid;
   logic [1:0][431:0]            source_word;
-  logic [1:0][8:0]              source_rewrite;
   logic [1:0][8:0]              source_taken;
   logic [1:0]                   rsp_transfer;
   logic [1:0][7:0]              outstanding_q;
@@ -191,7 +193,7 @@ module htm_home (
   htm_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n     (rst_n),
-    .rst_sync_n(core_rst_n)
+    .rst_sync_n(core_sync_rst_n)
   );
 
   htm_reset_sync u_reg_reset (
@@ -206,6 +208,25 @@ module htm_home (
     .rst_sync_n(core_reset_reg_n)
   );
 
+  // Each bank takes the core reset through a plain register of its own, so the reset has a
+  // whole cycle to reach the far banks. A bank then enters reset an edge later, and its last
+  // credit, response or clear_done before the reset can show in the edge after the
+  // synchronizer releases. The top's own logic therefore leaves reset one edge later as well,
+  // while assertion still reaches the ports at once. The registers are equal, so they are
+  // kept from merging, and placement can put each beside its own bank.
+  for (genvar b = 0; b < 8; b++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_rst_n_q[b] <= core_sync_rst_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_late_rst_n_q <= core_sync_rst_n;
+  end
+
+  assign core_rst_n = core_sync_rst_n & core_late_rst_n_q;
   assign core_reset = ~core_rst_n;
 
   // Request ports
@@ -294,7 +315,7 @@ module htm_home (
     .slot_ages         (slot_ages),
     .bank_abort        (bank_abort),
     .bank_marks        (bank_marks),
-    .bank_overflow     (overflow_q),
+    .bank_overflow     (bank_overflow),
     .bank_grant        (bank_grant),
     .bank_wait_nack    (bank_wait_nack),
     .bank_swept        (bank_swept),
@@ -352,7 +373,7 @@ module htm_home (
   // Bank partitions
   htm_bank u_bank0 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bank_rst_n_q[0]),
     .wake              (wake_q[0]),
     .in_valid          (route_valid[0]),
     .in_op             (route_entry[0][76:75]),
@@ -395,7 +416,7 @@ module htm_home (
 
   htm_bank u_bank1 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bank_rst_n_q[1]),
     .wake              (wake_q[1]),
     .in_valid          (route_valid[1]),
     .in_op             (route_entry[1][76:75]),
@@ -438,7 +459,7 @@ module htm_home (
 
   htm_bank u_bank2 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bank_rst_n_q[2]),
     .wake              (wake_q[2]),
     .in_valid          (route_valid[2]),
     .in_op             (route_entry[2][76:75]),
@@ -481,7 +502,7 @@ module htm_home (
 
   htm_bank u_bank3 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bank_rst_n_q[3]),
     .wake              (wake_q[3]),
     .in_valid          (route_valid[3]),
     .in_op             (route_entry[3][76:75]),
@@ -524,7 +545,7 @@ module htm_home (
 
   htm_bank u_bank4 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bank_rst_n_q[4]),
     .wake              (wake_q[4]),
     .in_valid          (route_valid[4]),
     .in_op             (route_entry[4][76:75]),
@@ -567,7 +588,7 @@ module htm_home (
 
   htm_bank u_bank5 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bank_rst_n_q[5]),
     .wake              (wake_q[5]),
     .in_valid          (route_valid[5]),
     .in_op             (route_entry[5][76:75]),
@@ -610,7 +631,7 @@ module htm_home (
 
   htm_bank u_bank6 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bank_rst_n_q[6]),
     .wake              (wake_q[6]),
     .in_valid          (route_valid[6]),
     .in_op             (route_entry[6][76:75]),
@@ -653,7 +674,7 @@ module htm_home (
 
   htm_bank u_bank7 (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (bank_rst_n_q[7]),
     .wake              (wake_q[7]),
     .in_valid          (route_valid[7]),
     .in_op             (route_entry[7][76:75]),
@@ -735,13 +756,17 @@ module htm_home (
     ) u_arrival (
       .clk               (clk),
       .rst_n             (core_rst_n),
+      .sent              (route_valid[b]),
       .rsp_valid         (bank_rsp_valid[b]),
       .rsp_status        (bank_rsp_status[b]),
       .rsp_port          (bank_rsp_port[b]),
       .rsp_id            (bank_rsp_id[b]),
       .rsp_slot          (bank_rsp_slot[b]),
       .rsp_line          (bank_rsp_line[b][34:3]),
+      .rsp_abort         (bank_rsp_abort[b]),
       .rsp_marks         (bank_rsp_marks[b]),
+      .rsp_overflow      (bank_rsp_overflow[b]),
+      .landed            (landed[b]),
       .abort_on_nack     (abort_on_nack),
       .abort_on_wait_nack(abort_on_wait_nack),
       .retire_take       (retire_take),
@@ -750,39 +775,29 @@ module htm_home (
       .effect_marks      (effect_marks[b]),
       .effect_grant      (effect_grant[b]),
       .effect_wait_nack  (effect_wait_nack[b]),
+      .holder_abort      (holder_abort[b]),
+      .overflow          (new_overflow[b]),
       .source_valid      (arrival_valid[b]),
       .source_word       (arrival_word[b]),
-      .source_rewrite    (arrival_rewrite[b]),
       .source_taken      (arrival_taken[b]),
       .rsp_credit        (rsp_credit[b]),
       .pending           (arrival_pending[b])
     );
   end
 
-  // Holder aborts and overflowed slots need no rewrite, so those of all banks are merged
-  // into one arrival register
+  // Table effects of all banks
   always_comb begin
-    holder_abort_next = 32'd0;
-    overflow_next = 32'd0;
-    bank_abort = holder_abort_q;
+    bank_abort = 32'd0;
+    bank_overflow = 32'd0;
     bank_marks = 32'd0;
     bank_grant = 32'd0;
     bank_wait_nack = 32'd0;
     for (int b = 0; b < 8; b++) begin
-      holder_abort_next = holder_abort_next | (bank_rsp_abort[b] & {32{bank_rsp_valid[b]}});
-      overflow_next = overflow_next | (bank_rsp_overflow[b] & {32{bank_rsp_valid[b]}});
-      bank_abort = bank_abort | effect_abort[b];
+      bank_abort = bank_abort | holder_abort[b] | effect_abort[b];
+      bank_overflow = bank_overflow | new_overflow[b];
       bank_marks = bank_marks | effect_marks[b];
       bank_grant = bank_grant | effect_grant[b];
       bank_wait_nack = bank_wait_nack | effect_wait_nack[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset | (holder_abort_next != 32'd0) | (overflow_next != 32'd0)
-        | (holder_abort_q != 32'd0) | (overflow_q != 32'd0)) begin
-      holder_abort_q <= core_reset ? 32'd0 : holder_abort_next;
-      overflow_q <= core_reset ? 32'd0 : overflow_next;
     end
   end
 
@@ -816,13 +831,11 @@ module htm_home (
     for (genvar b = 0; b < 8; b++) begin : g_source
       assign source_valid[p][b] = arrival_valid[b][p];
       assign source_word[p][b * 48 +: 48] = arrival_word[b][p];
-      assign source_rewrite[p][b] = arrival_rewrite[b][p];
       assign arrival_taken[b][p] = source_taken[p][b];
     end
 
     assign source_valid[p][8] = table_valid[p];
     assign source_word[p][431:384] = table_word[p];
-    assign source_rewrite[p][8] = 1'b0;
     assign table_taken[p] = source_taken[p][8];
   end
 
@@ -833,7 +846,6 @@ module htm_home (
     .rst_n       (core_rst_n),
     .source_valid(source_valid[0]),
     .source_word (source_word[0]),
-    .source_rewrite(source_rewrite[0]),
     .source_taken(source_taken[0]),
     .rsp_valid   (rsp0_valid),
     .rsp_ready   (rsp0_ready),
@@ -848,7 +860,6 @@ module htm_home (
     .rst_n       (core_rst_n),
     .source_valid(source_valid[1]),
     .source_word (source_word[1]),
-    .source_rewrite(source_rewrite[1]),
     .source_taken(source_taken[1]),
     .rsp_valid   (rsp1_valid),
     .rsp_ready   (rsp1_ready),
@@ -921,15 +932,18 @@ module htm_home (
 
   assign slot_busy = slots_open != 32'd0 | retiring != 32'd0;
 
-  // Bank clock gates. wake is raised a cycle before the bank must sample something new
-  // (a routed request, a response credit, a change of retiring, an MBIST start or an array
+  // Bank clock gates. wake is raised a cycle before the bank must sample something new (a
+  // routed request, a response credit, a change of retiring, an MBIST start or an array
   // access) and falls as soon as the bank's own busy state can hold its gate open. It stays
-  // high while a request for the bank waits at a port head or in its route registers, while
-  // a request credit is on its way back, while a response of the bank waits at the top, and
-  // from reset until the bank's arrays are clear. A change of retiring wakes every bank for
-  // two edges, one to load the bank's copy and one for its sweep to take the slot on or let
-  // a finished one go. A change of overflowed wakes no bank: the bank loads its copy on every
-  // edge of its gate and reads it only in a decision, a cycle after an edge that was open.
+  // high while a request for the bank waits at a port head or in its route registers, while a
+  // request credit is on its way back, in the cycle in which a response of the bank lands and
+  // while one waits in its response queues, and from reset until the bank's arrays are clear.
+  // A credit leaves in the cycle after its entry, and the entry is still pending in the cycle
+  // that it leaves, so wake covers the edge that takes the credit. A change of retiring wakes
+  // every bank for two edges, one to load the bank's copy and one for its sweep to take the
+  // slot on or let a finished one go. A change of overflowed wakes no bank: the bank loads
+  // its copy on every edge of its gate and reads it only in a decision, a cycle after an edge
+  // that was open.
   logic retiring_update;
   logic retiring_update_q;
 
@@ -945,12 +959,12 @@ module htm_home (
     logic event_now;
 
     assign event_now = (head_valid[0] & head_bank_select[0][b]) | (head_valid[1] & head_bank_select[1][b])
-                       | dispatch_busy[b] | bank_rsp_valid[b] | arrival_pending[b]
+                       | dispatch_busy[b] | landed[b] | arrival_pending[b]
                        | retiring_update | retiring_update_q
                        | quiesce | mbist_busy | ~clear_done_q[b];
 
-    // A plain register on purpose: with an update condition, synthesis gives it a clock gate
-    // whose enable takes rsp_valid from the spine against the gate's early clock.
+    // A plain register on purpose: an update condition would repeat the terms of the value
+    // and end at a clock gate, which sees the clock ahead of the registers.
     always_ff @(posedge clk) begin
       wake_q[b] <= core_reset | event_now;
     end

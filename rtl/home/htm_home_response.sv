@@ -1,6 +1,5 @@
 // Response select of one port: round robin over the bank sources and the table source,
-// into the port's output register. A source's rewrite turns the chosen word's status into
-// aborted on the way into the register.
+// into the port's output register.
 module htm_home_response #(
   parameter int SOURCES = 9
 ) (
@@ -8,7 +7,6 @@ module htm_home_response #(
   input  logic                      rst_n,
   input  logic [SOURCES-1:0]        source_valid,
   input  logic [SOURCES*48-1:0]     source_word,
-  input  logic [SOURCES-1:0]        source_rewrite,
   output logic [SOURCES-1:0]        source_taken,
   output logic                      rsp_valid,
   input  logic                      rsp_ready,
@@ -16,14 +14,11 @@ module htm_home_response #(
   output logic                      transfer
 );
 
-  localparam logic [2:0] ST_ABORTED = 3'd5;
-
   logic               reset;
   logic [SOURCES-1:0] first_q;
   logic [SOURCES*SOURCES-1:0] ahead;
   logic [SOURCES-1:0] chosen;
   logic [47:0]        chosen_word;
-  logic               chosen_rewrite;
   logic               free;
   logic               valid_q;
   logic [47:0]        data_q;
@@ -74,11 +69,9 @@ module htm_home_response #(
     end
   end
 
-  assign chosen_rewrite = (chosen & source_rewrite) != '0;
-
   always_ff @(posedge clk) begin
     if (free & source_valid != '0) begin
-      data_q <= {chosen_rewrite ? ST_ABORTED : chosen_word[47:45], chosen_word[44:0]};
+      data_q <= chosen_word;
     end
   end
 

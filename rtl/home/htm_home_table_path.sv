@@ -1,5 +1,6 @@
 // Table response path of one port. Answers given by the transaction table wait in a
-// queue until they are DELAY cycles old, so they leave after 9 cycles like bank answers.
+// queue until they are DELAY cycles old, so they leave after 9 cycles, one cycle ahead of
+// an uncontended bank answer, which lands in a register at the top first.
 // The age is kept by a chain of single-bit tokens beside the queue rather than by moving
 // the answers themselves. A commit's status is decided as it leaves, from the slot's
 // commit-failed flag, so the delay is also the settle window. The free entry at the write
