@@ -12,6 +12,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/htm_home/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/htm_home/grt_post.tcl
 # the flow clears its own layer settings before global route, so the hook gets them by these names
 export HOME_GRT_BOTTOM = $(MIN_ROUTING_LAYER)
+export HOME_GRT_TOP = $(MAX_ROUTING_LAYER)
 export HOME_GRT_ADJUSTMENT = $(ROUTING_LAYER_ADJUSTMENT)
 export HOME_GRT_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # M7 carries only the straight drops over the banks, without pins or turns, and the M7 straps
@@ -23,6 +24,10 @@ export HOME_GRT_M7_ADJUSTMENT = 0.0
 export ADDITIONAL_GDS = $(BANK_DIR)/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# The repair at global route is left out at the top: the setup miss is the RTL's (run top 7),
+# Hold is repaired on the global routes with this margin (flow/htm_home/grt_post.tcl): the
+# routed extraction of run top 17 came out 55 ps below the tree's hold slack at FF.
+export HOME_GRT_HOLD_MARGIN = 30
+
+# The flow's own repair at global route is left out at the top: the setup miss is the RTL's (run top 7),
 # and hold is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
