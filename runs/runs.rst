@@ -454,12 +454,22 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_13_band`
    * - top 17
      - as top 14
-     - ``make finish-home`` with the scripts of commit 6f747e9: placement, clock tree, global route with no overflow; then ``make route-home`` with the banks' edge strips obstructed (commit a77bd36): 767,014 violations after the first pass, stopped
-     - -351.6 placed; -475.3 after the tree
-     - -4,337 placed; -23,792 after the tree
-     - +20.8 SS, +14.7 FF after the tree (4,559 hold buffers)
+     - ``make finish-home`` with the scripts of commit 6f747e9: placement, clock tree, global route with no overflow; ``make route-home`` with the banks' edge strips obstructed (commit a77bd36): 767,014 violations after the first pass, stopped; then detailed route without them (commit f397b0e), 0 violations after nine passes; timing ECO report-only with slew-driver swaps, finishing and GDS (commit a516132); ``signoff run``: FAIL (slack, electrical, clocks, ir, routing, and crossings, levels and record of the configuration)
+     - -351.6 placed; -475.3 after the tree; -588.0 at sign-off
+     - -4,337 placed; -23,792 after the tree; -130,152 routed after the ECO
+     - +20.8 SS, +14.7 FF after the tree (4,559 hold buffers); -40.3 FF routed
      - 0 in the flow's global route
-     - not routed
+     - 0 router violations; sign-off DRC passes on 410 windows; nine nets with 9 um on M8
      - 7,683 um2 of standard cells and 48,302 cells after the tree
-     - :doc:`home_13_band`
+     - :doc:`home_13_band`, :doc:`home_17_route`
+   * - top 18
+     - response landing registers (commit c9c556a), bank views of run bank 8
+     - scripts of commit b28eace, placement only, in a separate build folder
+     - -384.8 placed (-104.0 without the scan ports)
+     - -3,452 placed (-192 without the scan ports)
+     - not timed
+     - not routed
+     - not routed
+     - 34,556 cells at synthesis
+     - :doc:`home_18_landing`
 

@@ -9,7 +9,7 @@ signatures per bank. It is built in ASAP7 at 900 MHz as one top level,
 `htm_home`, over eight copies of one hardened bank partition, `htm_bank`, with
 six `fakeram_256x64` macros in each bank (48 in all).
 
-![The bank partition routed, run bank 8](runs/bank_08_final.png)
+![The top level routed, run top 17: the north band, the west band and the eight banks](runs/home_17_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and every outcome where requests meet in
@@ -20,87 +20,90 @@ ports, registers and every outcome where requests meet in
 
 Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
 figures are from run bank 8, built by the RTL and scripts of commit 05fffee
-(`runs/signoff.csv` holds its sign-off figures); the top's are from runs top
-14, 15 and 17, on the RTL of commit 545cb63 with the scripts of commit 68c1041
-(run top 15 with the east channel of commit 6f747e9, and run top 17 with the
-scripts of commit 6f747e9).
-Figures that rest on the typical-only SRAM view are estimates.
+(`runs/signoff.csv` holds its sign-off figures). The top's routed figures are
+from run top 17, on the RTL of commit 545cb63, placed and routed with the
+scripts of commit 6f747e9 and f397b0e and finished with those of commit
+a516132; its sign-off is that of commit 28c2493. The present RTL (commit
+c9c556a, responses landing in registers) has been placed only (run top 18),
+and its bench figures are those of the RTL. Figures that rest on the
+typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | at least 1.95 requests per cycle | 1.983 | bench `workload` |
-| request to response without contention | at most 12 cycles | 10 | bench `latency` |
+| throughput | at least 1.95 requests per cycle | 1.985 (1.983 in the RTL of run top 17) | bench `workload` |
+| request to response without contention | at most 12 cycles | 11 (10 in the RTL of run top 17) | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | **not met**: -351.6 ps with the present flow, scan paths into the banks included (-421.6 ps without the transition limit); -183.8 ps on functional paths without the east channel | top 17, top 15, top 14 |
+| top setup at SS after placement | no worse than -56 ps | **not met**: -384.8 ps with the present RTL, all of it on scan-port paths into the banks; -104.0 ps without them (the array read select), against -214.5 ps with the RTL before | top 18, top 17 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
-| top setup / hold | 0 at SS and FF | **not met**: after the tree -475.3 ps setup at SS (scan paths; -437.8 ps on a clock gate's enable), hold +20.8 ps at SS and +14.7 ps at FF; no routed layout | top 17 |
+| top setup / hold | 0 at SS and FF | **not met** at sign-off: setup -588.0 ps at SS, -159.2 ps at FF; hold -40.3 ps at FF, -26.7 ps at TT; flat timing -566.9 ps setup at slow, -40.3 ps hold at fast | top 17, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
-| top size | 12,000 planned, 24,000 limit | 33,141 cells at synthesis, **over the plan** (size bar 36,000 met) | top 14 |
+| top size | 12,000 planned, 24,000 limit | 34,556 cells at synthesis with the present RTL (33,141 in run top 17), **over the plan** (size bar 36,000 met) | top 18, top 17 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
 | top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
-| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.36% VDD, 1.57% VSS on the floorplan of run top 15 (estimate) | bank 8, top 15 |
-| SLVT cells | at most 35% | bank 1.2%, top 0.33% after the tree | bank 8, top 15, `make check-vt` |
-| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.53% | bank 8, top 15, `make check-gating` |
-| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); top 31.7% and 46.9%, **not met** (estimate on the tree database of run top 15: the clock network takes 3.49 of the 4.23 mW at idle) | `make power` |
-| full-load power, bank | (3 mW per enabled SRAM) | 37.30 mW, 33.41 mW of it in the SRAMs | bank 8, `signoff run` |
-| MBIST on all 48 macros | passes | passes on RTL, the synthesized and the final bank netlist | bench `registers`, `signoff` gatesim |
+| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top **2.258% VDD, 2.171% VSS, not met** (sign-off, at `u_bank3`; 1.36% and 1.57% estimated on the floorplan) | bank 8, top 17 |
+| SLVT cells | at most 35% | bank 1.2%, top 2.92% (final, after the ECO's slew-driver swaps) | bank 8, top 17, `make check-vt` |
+| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.53% (final) | bank 8, top 17, `make check-gating` |
+| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); top 30.3% and 45.1%, **not met** (final top of run top 17 with extracted wires: 13.91 mW of cells at full load, of it 6.31 mW clock; the clock network takes 3.40 of the 4.22 mW at idle) | `make power` |
+| full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 310.47 mW with each bank at its own run's figure | bank 8, top 17, `signoff run` |
+| MBIST on all 48 macros | passes | passes on RTL, the synthesized and final bank netlists, and the final top netlist with the final banks | bench `registers`, `signoff` gatesim (bank 8, top 17) |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
-| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,068 shift cycles) pass on the tree database of run top 15 with the final banks of run bank 8 | `make sim-scan-bank`, `make sim-scan-home` |
+| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,068 shift cycles) pass on the final top of run top 17 with the final banks of run bank 8 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks; top: not run, no routed top | bank 8 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks; top: **SIGNOFF FAIL**, 22 checks passed (DRC, LVS trace, equivalence, gate-level bench, crossings after listing them among them); slack, electrical, clocks, IR and routing fail, each in `signoff/pending` | bank 8, top 17 |
 
 ## Status
 
 Closed: the specification and interface, both protocol models, the RTL of both
 levels with `TRACKER_WAYS = 4`, the twelve-run bench with coverage and
-mutants at the bars, the constraints of both levels and modes, the bank's
-flow to GDS with its clock tree and a Vt-swap timing ECO on the routed
-database, the bank's sign-off (`signoff run`: SIGNOFF PASS, run bank 8), the
-bank's timing views one corner a session, the top's clock tree balanced
-against the banks' insertion delay, and the project's own checks (gating,
-SLVT, utilization and channels, port-register clocks, IR at 1.25 times,
-four-state and scan shift simulation, power ratios, flat timing), each seen to
-fail on a bad input.
+mutants at the bars, the constraints of both levels and modes with the top's
+clock-domain crossings listed, the bank's flow to GDS with its clock tree and
+a Vt-swap timing ECO on the routed database, the bank's sign-off (`signoff
+run`: SIGNOFF PASS, run bank 8), the bank's timing views one corner a session,
+the top's flow to GDS (run top 17: detailed route with no violation, sign-off
+DRC passing on its windows, LVS trace, equivalence and the gate-level bench on
+the final netlists), and the project's own checks (gating, SLVT, utilization
+and channels, port-register clocks, IR at 1.25 times, four-state and scan
+shift simulation, power ratios, flat timing), each seen to fail on a bad input.
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top's setup slack. After placement it is -351.6 ps at SS with the
-  present flow (run top 17) and -475.3 ps after the tree, led by scan paths
-  from the scan ports over 500 um wires into the banks' `scan_in` pins, which
-  sign-off also times in functional mode with the 440 ps mesh budget, then a
-  clock gate's enable (-437.8 ps) and `wake_q[0]` (-211.5 ps). The flow's
-  320 ps transition limit (commit bcd89af) now buffers the wires into the
-  banks, which the bank's timing views left unlimited, and took the banks'
-  `retiring` and `array_addr` inputs off the worst list (run top 16).
-- The top has no finished layout. The global routes of runs top 15 and 17
-  end with no overflow (64.8 um north band, the spine, the west band beside
-  the banks and the channels kept free of logic, a channel east of the last
-  column, M7 not derated). Run top 15's detailed route fell from 29,869
-  violations to 21 in six passes (about two hours) and stayed there for four
-  more: shorts on M6 in the 1.08 um strip along a bank's edge that the bank's
-  abstract leaves unobstructed. Obstructing those strips before the detailed
-  route (run top 17) gave 767,014 violations after the first pass, so that
-  hook was taken out again. The top has no GDS, no
-  `signoff run`, and no flat timing, top IR or top power on final views.
-  `build/htm_home` holds run top 17 through global route, so `make` resumes
-  at the route stage.
+- The top's timing. Run top 17 signs off at -588.0 ps setup at SS and
+  -40.3 ps hold at FF, with 1,623 pins over the slew limit (up to 1.635 ns)
+  and 38 clock pins over the clock-slew limit at TT. The placement's wire
+  estimate was far short of the routed wires on long nets between placement
+  buffers, and the top had no repair at global route. Commit c8899cf repairs
+  slew and hold on the global routes; run top 19 (`make grt-home` at that
+  commit, with the present RTL) had not reached global route when the
+  session's work stopped.
+- The top's placed setup goal. The present RTL lands the banks' responses in
+  registers: functional paths place at -104.0 ps (the register port's array
+  read select, run top 18) against -214.5 ps before. The scan-port paths into
+  the banks' `scan_in` pins (-384.8 ps), which sign-off times in functional
+  mode with the 440 ps mesh budget, need a register beside the port ahead of
+  each bank chain or another way out of functional timing.
+- The top's IR: 2.258% VDD and 2.171% VSS at `u_bank3` against 2.0%.
+- Nine top nets have 9 um of wire on M8, above the top routing layer (run top
+  17); commit c8899cf keeps the detailed router within M7 from now on.
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
   own sweep holds its root gate open, passing empty rows at one a cycle. The
-  top's estimate on the tree database of run top 15 is 31.7% idle and 46.9%
-  partial (36.7% and 50.3% in run top 11): its clock network (the tree above
-  the gates, the banks' tree, and the 222 balancing buffers and the port's
-  delay chain, all BUFx12) takes 3.49 mW of the 4.23 mW at idle.
+  top's, on its final layout, is 30.3% idle and 45.1% partial: its clock
+  network (the tree above the gates, the banks' tree, the balancing buffers
+  and the port's delay chain) takes 3.40 mW of the 4.22 mW at idle.
+- The bank's sign-off report must be run again at the present RTL, since the
+  bank's bench runs through the top's RTL, and the top's `levels` check reads
+  it; the top's RTL changed after run bank 8 (commits 545cb63 and c9c556a).
+- A core reset pulse shorter than one cycle let the RTL before commit c9c556a
+  take a request before the banks' clear (a probe outside the bench); the
+  present RTL waits for the clear, but the bench has no run of such a pulse.
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
 - RTL freeze is not declared: the top's RTL still has to close timing.
 - `make ci` is longer than the 20-minute aim: the mutant checks alone take
   about 10 minutes at the bank and 10 to 20 at the top.
-- `make flat` ran only on a placed top, and `make power-home` and
-  `make sim-scan-home` on the top's tree database (all 19 chains shift).
 
 ## Building and testing
 
