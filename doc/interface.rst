@@ -422,10 +422,12 @@ A core reset (``rst_n``) ends every transaction. All slots become free, marks,
 ages and counts clear, banks drop their queues and pipelines, and every bank
 writes zero to all rows of its six arrays. Requests and responses in flight are
 lost. ``req*_ready`` and ``rsp*_valid`` fall when the reset is asserted and
-ready rises again after the clear. Register accesses that need the core domain
-complete with an error while the core is in reset. A register port reset
-(``reg_rst_n``) ends any register access in progress and clears ``REG_STATUS``.
-It leaves transactions, the core-domain registers and traffic alone.
+ready rises again after the clear. A pulse on ``rst_n`` shorter than one ``clk``
+cycle, even one that falls between two rising edges, is a full core reset, and
+ready stays 0 until the banks have cleared again. Register accesses that need
+the core domain complete with an error while the core is in reset. A register
+port reset (``reg_rst_n``) ends any register access in progress and clears
+``REG_STATUS``. It leaves transactions, the core-domain registers and traffic alone.
 
 Register port
 -------------

@@ -805,7 +805,8 @@ been displaced, the model accepts any outcome that it allows.
        traffic after it
    * - ``resets``
      - each reset alone in mid-traffic, with an access in the first cycle after
-       it ends
+       it ends; a core reset pulse shorter than one clock cycle, with the banks
+       idle and in mid-traffic, with a request offered from the next cycle
    * - ``idle``, ``partial``, ``stalls``
      - idle, partial load, and both response channels held back
 

@@ -85,6 +85,11 @@ module htm_home_tb;
   bit core_in_reset;
   longint reset_release_cycle;
 
+  // The banks clear one row of every array a cycle after a core reset, so no port may be
+  // ready up to this cycle
+  longint clear_end_cycle;
+  string clear_case;
+
   htm_ref_model model;
   htm_safety safety;
 
@@ -646,6 +651,11 @@ module htm_home_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (req_ready != 2'b00 && cycle <= clear_end_cycle) begin
+      fail($sformatf("%s: req*_ready 2'b%b in cycle %0d, before the banks can have cleared (cycle %0d)", clear_case,
+                     req_ready, cycle, clear_end_cycle));
+      clear_end_cycle = -1;
+    end
     if (!rst_n) begin
       if (req_ready != 2'b00) fail("req*_ready high while rst_n is asserted");
       if (rsp_valid != 2'b00) fail("rsp*_valid high while rst_n is asserted");
@@ -700,13 +710,19 @@ module htm_home_tb;
   int reset_served[2] = '{0, 0};
   bit [1:0] reset_level;
   real reset_delay[2];
+  real core_pulse_width = 0.0;
 
+  // with a pulse width, rst_n goes back to its old level that much later
   initial begin
     forever begin
       @(posedge clk);
       if (reset_asked[0] != reset_served[0]) begin
         #(reset_delay[0]);
         rst_n = reset_level[0];
+        if (core_pulse_width > 0.0) begin
+          #(core_pulse_width);
+          rst_n = !reset_level[0];
+        end
         reset_served[0] = reset_asked[0];
       end
     end
@@ -729,6 +745,13 @@ module htm_home_tb;
     reset_delay[pin] = delay;
     reset_asked[pin]++;
     wait (reset_served[pin] == reset_asked[pin]);
+  endtask
+
+  // Pulses rst_n low between two rising edges of clk and waits until it is high again
+  task automatic core_reset_pulse(real delay, real width);
+    core_pulse_width = width;
+    reset_pin_step(0, 1'b0, delay);
+    core_pulse_width = 0.0;
   endtask
 
   // register port steps: a whole access, or raising or lowering the request alone
@@ -3254,6 +3277,48 @@ module htm_home_tb;
     // -------------------------------------------------------------------------
     // test: each reset alone in mid-traffic
 
+    // A core reset pulse shorter than a clk cycle, between two rising edges, with a request
+    // held from the next cycle on. The pulse is a full core reset, so the request waits for the
+    // banks to clear every row, and their clear_done from before must not open the ports.
+    task core_pulse_case(bit traffic, real delay, real width, string what);
+      bit [31:0] value;
+      int h;
+      longint pulsed;
+      reg_write_word(R_CONTROL, 32'd77);
+      reg_read(R_REG_STATUS, value);
+      if (traffic) begin
+        start_generated(32'hFFFF_FFFF, -1, 70, 70, 2'b00);
+        wait_cycles(500);
+      end
+
+      core_reset_pulse(delay, width);
+      pulsed = cycle;
+      clear_case = what;
+      clear_end_cycle = pulsed + SETS;
+      reset_release_cycle = pulsed;
+      generate_on = 2'b00;
+      drop_traffic();
+      for (int s = 0; s < SLOTS; s++) core_phase[s] = CORE_OFF;
+      model.reset();
+      safety.reset();
+      h = push(0, OP_WRITE, 3, 16'd60, make_line(5, 40, 9), cycle);
+      @(negedge clk);
+      #0.01;
+      if (req_valid[0] != 1'b1) fail($sformatf("%s: request not presented in the cycle after the pulse", what));
+
+      settle(12, 3000);
+      clear_end_cycle = -1;
+      if (!result_accept.exists(h)) fail($sformatf("%s: request held from the cycle after the pulse never accepted", what));
+      else if (result_accept[h] - pulsed <= SETS)
+        fail($sformatf("%s: request accepted %0d cycles after the pulse, before the clear", what, result_accept[h] - pulsed));
+      else $display("%s: request held from the cycle after the pulse accepted %0d cycles after it", what, result_accept[h] - pulsed);
+      expect_handle(h, M_GRANT, {what, ": first request after the pulse"});
+      reg_expect(R_REG_STATUS, 32'h7, 32'h4, {what, ": REG_STATUS core reset seen"});
+      reg_expect(R_CONTROL, 32'hFF, CONTROL_RESET, {what, ": CONTROL back to its reset value"});
+      reg_expect(R_SLOTS_OPEN, 32'hFFFF_FFFF, 32'd1 << 3, {what, ": only the new slot open"});
+      recycle();
+    endtask
+
     task test_resets();
       bit [31:0] value;
       int h;
@@ -3317,6 +3382,11 @@ module htm_home_tb;
       wait_ready();
       reg_expect(R_REG_STATUS, 32'h7, 32'h4, "REG_STATUS after a short core reset with no access during it");
       reg_expect(R_REG_STATUS, 32'h7, 32'h0, "REG_STATUS cleared by its read after the short reset");
+
+      // core reset pulses shorter than a cycle, first in the high phase of clk with every bank
+      // idle, then in the low phase in mid-traffic
+      core_pulse_case(1'b0, 0.2, 0.3, "core reset pulse, banks idle");
+      core_pulse_case(1'b1, 0.65, 0.35, "core reset pulse, mid-traffic");
 
       // register reset alone, in the middle of a register access
       reg_write_word(R_CONTROL, 32'd55);
@@ -3421,6 +3491,8 @@ module htm_home_tb;
     errors = 0;
     cycle = 0;
     reset_release_cycle = 1 << 30;
+    clear_end_cycle = -1;
+    clear_case = "";
     accept_sequence = 0;
     next_handle = 0;
     presenting = 2'b00;

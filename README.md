@@ -95,9 +95,6 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - The bank's sign-off report must be run again at the present RTL, since the
   bank's bench runs through the top's RTL, and the top's `levels` check reads
   it; the top's RTL changed after run bank 8 (commits 545cb63 and c9c556a).
-- A core reset pulse shorter than one cycle let the RTL before commit c9c556a
-  take a request before the banks' clear (a probe outside the bench); the
-  present RTL waits for the clear, but the bench has no run of such a pulse.
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
