@@ -153,6 +153,15 @@ Own checks on the final databases (run top 17 with the final banks of run bank
      - PASS: SLVT 2.92% of 48,302 cells after the ECO's swaps; channels
        11.856 to 11.904 um
 
+With the crossings listed and the misses in ``signoff/pending`` (commit
+28c2493), the bank's sign-off was run again at that commit (SIGNOFF PASS, 28
+checks, the bank's report now made with the top's RTL of commit 545cb63) and
+then the top's with ``--record``, which wrote the top's rows of
+``runs/signoff.csv``: SIGNOFF OPEN, 24 checks passed (crossings 7 of 7 and
+levels among them, DRC again on 410 windows); open: routing, ir, slack,
+clocks, electrical, with the figures above. The run took 54 minutes on a
+loaded machine, DRC most of it.
+
 What follows
 ------------
 

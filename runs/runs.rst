@@ -454,7 +454,7 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_13_band`
    * - top 17
      - as top 14
-     - ``make finish-home`` with the scripts of commit 6f747e9: placement, clock tree, global route with no overflow; ``make route-home`` with the banks' edge strips obstructed (commit a77bd36): 767,014 violations after the first pass, stopped; then detailed route without them (commit f397b0e), 0 violations after nine passes; timing ECO report-only with slew-driver swaps, finishing and GDS (commit a516132); ``signoff run``: FAIL (slack, electrical, clocks, ir, routing, and crossings, levels and record of the configuration)
+     - ``make finish-home`` with the scripts of commit 6f747e9: placement, clock tree, global route with no overflow; ``make route-home`` with the banks' edge strips obstructed (commit a77bd36): 767,014 violations after the first pass, stopped; then detailed route without them (commit f397b0e), 0 violations after nine passes; timing ECO report-only with slew-driver swaps, finishing and GDS (commit a516132); ``signoff run``: FAIL (slack, electrical, clocks, ir, routing, and crossings, levels and record of the configuration); at commit 28c2493 with ``--record``: SIGNOFF OPEN, 24 checks passed
      - -351.6 placed; -475.3 after the tree; -588.0 at sign-off
      - -4,337 placed; -23,792 after the tree; -130,152 routed after the ECO
      - +20.8 SS, +14.7 FF after the tree (4,559 hold buffers); -40.3 FF routed
