@@ -52,7 +52,7 @@ typical-only SRAM view are estimates.
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks (again at commit 28c2493); top: **SIGNOFF OPEN**, 24 checks passed (DRC, LVS trace, equivalence, gate-level bench, crossings and levels among them); slack, electrical, clocks, IR and routing fail, each in `signoff/pending` | bank 8, top 17 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks (again at commit 28c2493, and with `--record` at commit 893fd1f with the present RTL: 27 checks, power 37.27 mW); top: **SIGNOFF OPEN**, 24 checks passed (DRC, LVS trace, equivalence, gate-level bench, crossings and levels among them); slack, electrical, clocks, IR and routing fail, each in `signoff/pending` | bank 8, top 17 |
 
 ## Status
 
@@ -92,9 +92,6 @@ Open, each in `signoff/pending` where it is a sign-off item:
   top's, on its final layout, is 30.3% idle and 45.1% partial: its clock
   network (the tree above the gates, the banks' tree, the balancing buffers
   and the port's delay chain) takes 3.40 mW of the 4.22 mW at idle.
-- The bank's sign-off report must be run again at the present RTL, since the
-  bank's bench runs through the top's RTL, and the top's `levels` check reads
-  it; the top's RTL changed after run bank 8 (commits 545cb63 and c9c556a).
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
