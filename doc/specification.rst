@@ -257,10 +257,14 @@ top keeps the request ports' ready low until all eight banks are clear.
 Each bank has a March C- engine that tests its six macros in parallel at the
 core clock. March C- takes ten operations a row, so a run takes at least 2,560
 cycles (2.8 us) and the clear 256 more. The register port starts all eight
-engines together and reads back done and fail per bank. MBIST and array access
-are refused while a slot is not free or a request is outstanding, and run only
-while the bank is otherwise idle. Macro enables are held low while ``scan_en``
-is high.
+engines together and reads back done and fail per bank. An array access result
+lands at the top in a register set per bank, loaded on that bank's
+``array_done``, and the addressed bank's word is selected for the register block
+a cycle later. The register block sees done and data together two cycles after
+the bank's pulse, and the bank select starts from registers and not from the
+long wires of the eight banks. MBIST and array access are refused while a slot
+is not free or a request is outstanding, and run only while the bank is
+otherwise idle. Macro enables are held low while ``scan_en`` is high.
 
 Clock gating and wake
 ~~~~~~~~~~~~~~~~~~~~~

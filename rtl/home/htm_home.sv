@@ -130,6 +130,8 @@ module htm_home (
   logic [7:0]                   clear_done_q;
   logic [7:0]                   mbist_done_q;
   logic [7:0]                   mbist_fail_q;
+  logic [7:0]                   array_land_done_q;
+  logic [7:0][31:0]             array_land_rdata_q;
   logic [7:0]                   array_done_q;
   logic [31:0]                  array_rdata_q;
   logic [7:0]                   ecc_corrected_q;
@@ -726,16 +728,33 @@ module htm_home (
     end
   end
 
+  // Array access results land per bank, each on its own done, and the addressed bank's
+  // result is selected a cycle later. Selecting on arrival put the register block's address
+  // and the eight banks' read data, which are far apart, on one path into array_rdata_q.
   always_ff @(posedge clk) begin
-    if (core_reset | (bank_array_done != 8'd0) | (array_done_q != 8'd0)) begin
-      array_done_q <= core_reset ? 8'd0 : bank_array_done;
+    if (core_reset | (bank_array_done != 8'd0) | (array_land_done_q != 8'd0)) begin
+      array_land_done_q <= core_reset ? 8'd0 : bank_array_done;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_array_land
+    always_ff @(posedge clk) begin
+      if (bank_array_done[b]) begin
+        array_land_rdata_q[b] <= bank_array_rdata[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset | (array_land_done_q != 8'd0) | (array_done_q != 8'd0)) begin
+      array_done_q <= core_reset ? 8'd0 : array_land_done_q;
     end
   end
 
   // Only the addressed bank answers an array access
   always_ff @(posedge clk) begin
-    if (bank_array_done[array_addr_bank]) begin
-      array_rdata_q <= bank_array_rdata[array_addr_bank];
+    if (array_land_done_q[array_addr_bank]) begin
+      array_rdata_q <= array_land_rdata_q[array_addr_bank];
     end
   end
 

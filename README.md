@@ -33,7 +33,7 @@ typical-only SRAM view are estimates.
 | throughput | at least 1.95 requests per cycle | 1.985 (1.983 in the RTL of run top 17) | bench `workload` |
 | request to response without contention | at most 12 cycles | 11 (10 in the RTL of run top 17) | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | **not met**: -384.8 ps with the present RTL, all of it on scan-port paths into the banks; -104.0 ps without them (the array read select), against -214.5 ps with the RTL before | top 18, top 17 |
+| top setup at SS after placement | no worse than -56 ps | **not met**: -384.8 ps with the RTL of run top 18, all of it on scan-port paths into the banks; -104.0 ps without them (the array read select, since moved behind per-bank landing registers and not yet placed), against -214.5 ps with the RTL before | top 18, top 17 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
 | top setup / hold | 0 at SS and FF | **not met** at sign-off: setup -588.0 ps at SS, -159.2 ps at FF; hold -40.3 ps at FF, -26.7 ps at TT; flat timing -566.9 ps setup at slow, -40.3 ps hold at fast | top 17, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
@@ -78,9 +78,11 @@ Open, each in `signoff/pending` where it is a sign-off item:
   slew and hold on the global routes; run top 19 (`make grt-home` at that
   commit, with the present RTL) had not reached global route when the
   session's work stopped.
-- The top's placed setup goal. The present RTL lands the banks' responses in
-  registers: functional paths place at -104.0 ps (the register port's array
-  read select, run top 18) against -214.5 ps before. The scan-port paths into
+- The top's placed setup goal. The RTL of run top 18 lands the banks' responses
+  in registers: functional paths place at -104.0 ps (the register port's array
+  read select, run top 18) against -214.5 ps before. The present RTL lands each
+  bank's array result in registers of its own and selects a cycle later, which
+  takes that path apart; it has not been placed yet. The scan-port paths into
   the banks' `scan_in` pins (-384.8 ps), which sign-off times in functional
   mode with the 440 ps mesh budget, need a register beside the port ahead of
   each bank chain or another way out of functional timing.
