@@ -736,9 +736,13 @@ Scan
 Scan is full, with chains per clock domain, so no chain changes clock and no
 lockup latch is needed. Each bank has two chains on ``clk``. They are reached
 through the top, as ``scan_in[2b+c]`` and ``scan_out[2b+c]`` for chain ``c``
-of bank ``b``, which are plain wires from the west edge to the pins of the
-bank. The top has two chains of its own on ``clk`` (indices 16 and 17) and one on
-``reg_clk`` (index 18).
+of bank ``b``. Each of these chains has a head flop and a tail flop of the top
+beside the west-edge pins, so the long wire to the bank runs between registers
+for a full cycle, and not against the port budget. In functional mode the head
+flop captures a tied 1 and holds the bank's ``scan_in`` pin at 0. A bank chain
+seen from the top is the bank's chain plus two flops, and its polarity is
+unchanged, since both added flops invert. The top has two chains of its own
+on ``clk`` (indices 16 and 17) and one on ``reg_clk`` (index 18).
 
 .. list-table::
    :header-rows: 1

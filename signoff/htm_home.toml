@@ -37,10 +37,10 @@ output_ns = [0.0, 4.0]
 
 # Scan flops, chains and clock-gate test enables are added by the flow after synthesis.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_bank*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched by odb after synthesis"
+reason = "scan flops are swapped and stitched by odb after synthesis; the head flop that the stitch puts ahead of each bank chain holds the bank's scan_in pin at 0 outside shift"
 
 # clock-domain crossings between clk and reg_clk, and the asynchronous resets (specification,
 # Clocks and port budgets; interface specification, register port)

@@ -4,7 +4,7 @@
 # another abstract, and is passed on to the flow's config.
 BANK_DIR ?= build/htm_bank
 
-home_floorplan_inputs = build/htm_home/synth.stamp $(BANK_DIR)/htm_bank.lef \
+home_floorplan_inputs = build/htm_home/synth.stamp build/htm_home/bank_outline.lef \
 	flow/htm_home/floorplan.mk flow/htm_home/outline.tcl flow/htm_home/macros.tcl \
 	flow/htm_home/bumps.tcl flow/htm_home/pdn.tcl flow/htm_home/parasitics.tcl \
 	flow/htm_home/flow.sdc flow/common/scan_insert.tcl flow/htm_home/taps.tcl
@@ -15,8 +15,13 @@ home_place_inputs = build/htm_home/floorplan.stamp flow/htm_home/place.mk flow/h
 	flow/htm_home/scan_stitch.tcl
 
 .PHONY: floorplan-home place-home cts-home grt-home route-home eco-home finish-home ir-floorplan-home early-home
+# The floorplan follows the bank's size, pins and routing obstructions. Its implant-layer
+# obstructions change with the Vt swaps of the bank's ECO, which the top neither places nor
+# routes against, so they are left out of the stage's inputs.
 floorplan-home: synth-home
 	@test -f $(BANK_DIR)/htm_bank.lef || { echo "$(BANK_DIR)/htm_bank.lef is missing: run the bank's abstract first"; exit 1; }
+	@awk '/^ *LAYER [A-Z]*VT[NP] ;/ { implant = 1; next } /^ *(LAYER|END)/ { implant = 0 } !implant' \
+	  $(BANK_DIR)/htm_bank.lef > build/htm_home/bank_outline.lef
 	$(call stage,htm_home,floorplan,$(home_floorplan_inputs),do-1_synth do-floorplan,cp flow/htm_home/flow.sdc build/htm_home/1_2_yosys.sdc)
 
 place-home: floorplan-home

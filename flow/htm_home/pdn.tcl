@@ -17,7 +17,9 @@ set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 # more M8 to M9 vias rather than one point, which is what keeps the drop within the top's share.
 set bump_pitch $::env(HOME_BUMP_PITCH)
 set m9_pitch [expr {$bump_pitch / 8.0}]
-set m9_width 1.6
+# At 2.0 um, the layers' widest, the floorplan's drop at sign-off's bank power (37.3 mW) fell
+# from 1.69% to 1.46% on VDD against 1.6 um straps; run top 17 signed off at 2.26% with 1.6 um.
+set m9_width 2.0
 set first_column [lindex [lindex [bump_sites $block $bump_pitch] 0] 1]
 
 # pdngen measures -offset to the centre of the first strap, and its first strap is VSS.

@@ -7,7 +7,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-# The top passes scan_in[2b + j] through chain j of bank b, so chains 0 to 15 are the banks'.
+# The top passes scan_in[2b + j] through its own head flop, chain j of bank b and its own tail
+# flop, so chains 0 to 15 are the banks' with the top's recorded flops added.
 BANKS = 8
 BANK_CHAINS = 2
 
@@ -89,7 +90,7 @@ def main():
     if args.bank_chains:
         for number in range(BANKS):
             for chain in range(BANK_CHAINS):
-                expected[number * BANK_CHAINS + chain] = bank[chain]
+                expected[number * BANK_CHAINS + chain] += bank[chain]
 
     chains, inputs, outputs = read_trace(args.trace)
     if sorted(expected) != list(range(chains)):
