@@ -105,8 +105,9 @@ is tested, not that every variant of it is.
        ``resets`` and ``registers``
      - ``resets`` and ``registers`` pass on RTL. At the bank, sign-off's
        gate-level runs pass every bench run on the synthesized and the final
-       netlist from three random starts and from all ones (run bank 6). The
-       top's gate-level runs wait for its routed netlist.
+       netlist from three random starts and from all ones (run bank 6). At
+       the top they pass on the final netlists of run top 17 with the final
+       banks of run bank 8 (sign-off's gate-level check).
    * - R8
      - With synchronous resets, ready fell one edge after ``rst_n``, so a
        transfer in that cycle was accepted and lost. A register write completed

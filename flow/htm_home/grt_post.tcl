@@ -1,21 +1,85 @@
 # Global route hook at the top, used as POST_GLOBAL_ROUTE_TCL
 #
-# Slew and hold are repaired on the global routes' parasitics. On run top 17 the placement's
-# estimate left 2,968 pins over the 320 ps slew limit once the routed wires were extracted
-# (up to 1.6 ns, on long nets between placement buffers), and hold at FF fell from +14.7 ps
-# after the tree to -40.3 ps (scan hops in the response arrival stages). Setup is left to the
-# RTL. The changed nets are routed again incrementally, still under the M8 blockage.
-estimate_parasitics -global_routing
-repair_design -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+# Clock slew, design rules, setup and hold are repaired on the global routes' parasitics, and
+# the changed nets are routed again incrementally, still under the M8 blockage. On run top 17
+# the placement's estimate left 2,968 pins over the 320 ps slew limit once the routed wires
+# were extracted (up to 1.6 ns, on long nets between placement buffers), hold at FF fell from
+# +14.7 ps after the tree to -40.3 ps, and 38 clock pins were over the clock-slew limit.
+# Each round starts the incremental route before its edits, so that the router sees them.
+
+# Clock nets of the top's registers whose pins are over the threshold at the slow corner
+proc home_slow_clock_nets {threshold} {
+  set nets [dict create]
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock==1"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $threshold} {
+      dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $nets
+}
+
+# Clock pins: 60 ps at the typical corner is the specification's limit; at the slow corner it
+# is taken as 80 ps. A net over it gets clock buffers at the middle of its loads, one for each
+# half of them along the wider side when it has four or more.
+proc home_buffer_clock_net {net index} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach load [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+    lappend points [list $load [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set count [llength $points]
+  set groups [expr {$count >= 4 ? [list [lrange $points 0 [expr {$count / 2 - 1}]] [lrange $points [expr {$count / 2}] end]] : [list $points]}]
+  set part 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell $::env(HOME_GRT_CLOCK_BUFFER) -net $net \
+      -load_pins [lmap point $group {lindex $point 0}] -location [list $x $y] \
+      -buffer_name clock_slew_buffer_${index}_$part -net_name clock_slew_net_${index}_$part
+    incr part
+  }
+}
 
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOME_GRT_HOLD_MARGIN) -verbose
+set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
 global_route -start_incremental
-detailed_placement
+set index 0
+foreach net [dict keys $slow_nets] {
+  home_buffer_clock_net $net $index
+  incr index
+}
+utl::info FLW 981 "$index clock nets over $::env(HOME_GRT_CLOCK_SLEW) ps at slow, each given clock buffers"
+repair_design -verbose
+detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# Setup. The flow leaves it to here: after the tree of run top 20 the worst paths were the head
+# scan flops' long wires into the banks (-184 ps) and the request ports' age lookup, none of
+# them repaired by timing before.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(HOME_GRT_SETUP_MARGIN) -verbose
+detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOME_GRT_HOLD_MARGIN) -verbose
+detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
+estimate_parasitics -global_routing
+set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
+utl::info FLW 982 "after repair: setup WNS [format %.1f [worst_slack -corner slow -max]] ps at slow, hold WNS [format %.1f [worst_slack -corner fast -min]] ps at fast, [dict size $slow_nets] clock nets over the slew threshold"
 
 # The M8 blockage of flow/htm_home/grt_pre.tcl leaves the database once the guides exist, and
 # the routing range goes back to the flow's, which the detailed router reads from the

@@ -28,6 +28,14 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # routed extraction of run top 17 came out 55 ps below the tree's hold slack at FF.
 export HOME_GRT_HOLD_MARGIN = 30
 
+# Setup is repaired on the global routes with this margin, and register clock pins over the
+# clock-slew threshold at the slow corner get a clock buffer there (flow/htm_home/grt_post.tcl).
+# The specification's clock-pin limit is 60 ps at the typical corner, which the flow does not
+# load; at the slow corner the threshold is 80 ps.
+export HOME_GRT_SETUP_MARGIN = 20
+export HOME_GRT_CLOCK_SLEW = 80
+export HOME_GRT_CLOCK_BUFFER = $(CTS_BUF_LIST)
+
 # The flow's own repair at global route is left out at the top: the setup miss is the RTL's (run top 7),
 # and hold is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
