@@ -15,13 +15,14 @@ home_place_inputs = build/htm_home/floorplan.stamp flow/htm_home/place.mk flow/h
 	flow/htm_home/scan_stitch.tcl
 
 .PHONY: floorplan-home place-home cts-home grt-home route-home eco-home finish-home ir-floorplan-home early-home
-# The floorplan follows the bank's size, pins and routing obstructions. Its implant-layer
-# obstructions change with the Vt swaps of the bank's ECO, which the top neither places nor
-# routes against, so they are left out of the stage's inputs.
+# The floorplan follows the bank's size and pins. The bank's obstructions change with its
+# routing and ECO: the routing layers' are brought up to date before detailed routing
+# (flow/htm_home/bank_obstructions.tcl), and the implant layers' do not concern the top.
 floorplan-home: synth-home
 	@test -f $(BANK_DIR)/htm_bank.lef || { echo "$(BANK_DIR)/htm_bank.lef is missing: run the bank's abstract first"; exit 1; }
-	@awk '/^ *LAYER [A-Z]*VT[NP] ;/ { implant = 1; next } /^ *(LAYER|END)/ { implant = 0 } !implant' \
-	  $(BANK_DIR)/htm_bank.lef > build/htm_home/bank_outline.lef
+	@awk '/^ *OBS/ { obs = 1 } !obs; /^ *END *$$/ { obs = 0 }' $(BANK_DIR)/htm_bank.lef > build/htm_home/bank_outline.lef
+	@awk '/^ *OBS/ { obs = 1 } /^ *LAYER [A-Z]*VT[NP] ;/ { implant = 1; next } /^ *(LAYER|END)/ { implant = 0 } \
+	  obs && !implant; /^ *END *$$/ { obs = 0 }' $(BANK_DIR)/htm_bank.lef > build/htm_home/bank_obstructions.lef
 	$(call stage,htm_home,floorplan,$(home_floorplan_inputs),do-1_synth do-floorplan,cp flow/htm_home/flow.sdc build/htm_home/1_2_yosys.sdc)
 
 place-home: floorplan-home
@@ -42,7 +43,7 @@ grt-home: cts-home
 # at one to four minutes a pass, so the router stops after twelve passes instead of 64; what is
 # left is reported by the route stage's DRC report and repaired after it.
 route-home: grt-home
-	$(call stage,htm_home,route,build/htm_home/grt.stamp,DETAILED_ROUTE_END_ITERATION=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
+	$(call stage,htm_home,route,build/htm_home/grt.stamp flow/htm_home/bank_obstructions.tcl build/htm_home/bank_obstructions.lef,DETAILED_ROUTE_END_ITERATION=12 PRE_DETAIL_ROUTE_TCL=flow/htm_home/bank_obstructions.tcl HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
 
 eco-home: route-home
 	$(call stage,htm_home,eco,$(call eco_inputs,htm_home),$(call eco_run,htm_home),,$(call eco_apply,htm_home))

@@ -1,0 +1,105 @@
+# Bank obstructions brought up to the bank's current abstract, used as PRE_DETAIL_ROUTE_TCL
+#
+# The top's database holds the bank master as it was read at the floorplan. An abstract
+# written earlier in the bank's flow has the same size and pins, but the routed bank's
+# obstructions reach further (run top 20 was floorplanned on the placed bank's abstract, whose
+# M1 to M6 obstructions ended 0.59 um short of the routed bank's south edge). Where the current
+# abstract obstructs more than the database's master, the top gets an obstruction of its own
+# over each bank, so that the detailed router keeps out of the bank's wiring.
+
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster htm_bank]
+if {$master eq "NULL"} {
+  utl::error FLW 983 "no htm_bank master in the database"
+}
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# obstructions of the current abstract, by routing layer, in database units
+set lef [open $::env(HOME_BANK_LEF)]
+set in_obs 0
+set layer ""
+set wanted [dict create]
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+  } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"} {
+      dict lappend wanted $layer [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    }
+  }
+}
+close $lef
+if {[dict size $wanted] == 0} {
+  utl::error FLW 984 "no routing-layer obstruction read from $::env(HOME_BANK_LEF)"
+}
+
+# The master's own obstructions, by layer
+set present [dict create]
+foreach box [$master getObstructions] {
+  dict lappend present [[$box getTechLayer] getName] \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Rectangle a less rectangle b, as up to four rectangles
+proc rect_minus {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  if {$bx1 >= $ax2 || $bx2 <= $ax1 || $by1 >= $ay2 || $by2 <= $ay1} {
+    return [list $a]
+  }
+  set parts {}
+  if {$ay1 < $by1} { lappend parts [list $ax1 $ay1 $ax2 $by1] }
+  if {$by2 < $ay2} { lappend parts [list $ax1 $by2 $ax2 $ay2] }
+  set y1 [expr {max($ay1, $by1)}]
+  set y2 [expr {min($ay2, $by2)}]
+  if {$ax1 < $bx1} { lappend parts [list $ax1 $y1 $bx1 $y2] }
+  if {$bx2 < $ax2} { lappend parts [list $bx2 $y1 $ax2 $y2] }
+  return $parts
+}
+
+set missing [dict create]
+dict for {layer rects} $wanted {
+  set left $rects
+  foreach box [expr {[dict exists $present $layer] ? [dict get $present $layer] : {}}] {
+    set next {}
+    foreach rect $left {
+      lappend next {*}[rect_minus $rect $box]
+    }
+    set left $next
+  }
+  if {[llength $left] > 0} {
+    dict set missing $layer $left
+  }
+}
+
+# One top obstruction for each missing piece over each bank; the banks stand R0 or MX.
+set height [$master getHeight]
+set count 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    utl::error FLW 985 "[$inst getName] stands $orient; only R0 and MX are handled"
+  }
+  dict for {layer rects} $missing {
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {$orient eq "MX"} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+        [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]
+      incr count
+    }
+  }
+}
+utl::info FLW 986 "$count obstructions added over the banks where the current abstract obstructs more than the database's master ([dict keys $missing])"
