@@ -1,4 +1,4 @@
-# Bank obstructions brought up to the bank's current abstract, used as PRE_DETAIL_ROUTE_TCL
+# Bank obstructions brought up to the bank's current abstract, sourced by flow/htm_home/route_pre.tcl
 #
 # The top's database holds the bank master as it was read at the floorplan. An abstract
 # written earlier in the bank's flow has the same size and pins, but the routed bank's

@@ -43,7 +43,7 @@ grt-home: cts-home
 # at one to four minutes a pass, so the router stops after twelve passes instead of 64; what is
 # left is reported by the route stage's DRC report and repaired after it.
 route-home: grt-home
-	$(call stage,htm_home,route,build/htm_home/grt.stamp flow/htm_home/bank_obstructions.tcl build/htm_home/bank_obstructions.lef,DETAILED_ROUTE_END_ITERATION=12 PRE_DETAIL_ROUTE_TCL=flow/htm_home/bank_obstructions.tcl HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
+	$(call stage,htm_home,route,build/htm_home/grt.stamp flow/htm_home/route_pre.tcl flow/htm_home/bank_obstructions.tcl build/htm_home/bank_obstructions.lef,DETAILED_ROUTE_END_ITERATION=12 PRE_DETAIL_ROUTE_TCL=flow/htm_home/route_pre.tcl HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
 
 eco-home: route-home
 	$(call stage,htm_home,eco,$(call eco_inputs,htm_home),$(call eco_run,htm_home),,$(call eco_apply,htm_home))
