@@ -140,7 +140,10 @@ is tested, not that every variant of it is.
        paths are inside the north and west bands (register read select, marks
        into the table), not on the crossing. In runs top 14 and 15 the worst
        paths cross to the banks, on wires into bank inputs that repair left
-       unbuffered (no transition limit in the bank's views).
+       unbuffered (no transition limit in the bank's views). Run top 20, with
+       the banks' responses and array results landing in registers and head
+       flops on the bank scan chains, places at -25.8 ps at SS with ideal
+       clocks (the request port's age lookup), within the -56 ps goal.
    * - R11
      - With VDD and VSS bumps alternating on a 50 um grid and one feed point a
        bump, the top's drop came to about 6% against a 1.8% share.
@@ -152,9 +155,12 @@ is tested, not that every variant of it is.
      - Run top 1: the first grid failed at 2.92% VDD and 3.05% VSS. The denser
        grid gives 1.40% and 1.55% against 2.0% on the floorplan, and 1.36% and
        1.57% on the larger floorplan of run top 15 (estimates). Sign-off IR at
-       the bank is 0.30% VSS and 0.27% VDD against 0.4% (run bank 8). The top's
-       sign-off IR, fed at three points on each M9 strap under a bump's pad,
-       waits for its routed layout.
+       the bank is 0.30% VSS and 0.27% VDD against 0.4% (run bank 8). The
+       top's sign-off IR, fed at three points on each M9 strap under a bump's
+       pad, was 2.258% VDD and 2.171% VSS on run top 17, over the share. With
+       2.0 um M8 and M9 straps (run top 20) the floorplan estimate at the
+       banks' sign-off power fell from 1.69% to 1.46% on VDD and from 1.95%
+       to 1.75% on VSS; its sign-off IR waits for its routed layout.
    * - S1
      - Slot 4 waits here on a younger overflowed holder, slot 9, while slot 9
        waits on slot 4 in another slice. Marks are local to one slice, so

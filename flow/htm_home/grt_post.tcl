@@ -5,7 +5,9 @@
 # the placement's estimate left 2,968 pins over the 320 ps slew limit once the routed wires
 # were extracted (up to 1.6 ns, on long nets between placement buffers), hold at FF fell from
 # +14.7 ps after the tree to -40.3 ps, and 38 clock pins were over the clock-slew limit.
-# Each round starts the incremental route before its edits, so that the router sees them.
+# Each round repairs first and then legalizes inside an incremental route, as the flow's own
+# repair does. Inside an incremental route every new repeater reroutes its nets at once: run
+# top 20's repair_design had not finished its last 3,322 nets after 20 minutes that way.
 
 # Clock nets of the top's registers whose pins are over the threshold at the slow corner
 proc home_slow_clock_nets {threshold} {
@@ -51,7 +53,6 @@ proc home_buffer_clock_net {net index} {
 
 estimate_parasitics -global_routing
 set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
-global_route -start_incremental
 set index 0
 foreach net [dict keys $slow_nets] {
   home_buffer_clock_net $net $index
@@ -59,6 +60,7 @@ foreach net [dict keys $slow_nets] {
 }
 utl::info FLW 981 "$index clock nets over $::env(HOME_GRT_CLOCK_SLEW) ps at slow, each given clock buffers"
 repair_design -verbose
+global_route -start_incremental
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
@@ -66,14 +68,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # scan flops' long wires into the banks (-184 ps) and the request ports' age lookup, none of
 # them repaired by timing before.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(HOME_GRT_SETUP_MARGIN) -verbose
+global_route -start_incremental
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOME_GRT_HOLD_MARGIN) -verbose
+global_route -start_incremental
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 
