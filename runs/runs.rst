@@ -152,6 +152,16 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - 0 router markers; the kit's deck clean on the windows run
      - 3,400, 56%; IR 0.30%
      - :doc:`bank_08_slew`
+   * - bank 9
+     - as bank 8 (commit 581f82c)
+     - rebuilt from an empty build folder: placement to GDS, Vt-swap ECO, views
+     - +10.7 (ECO report)
+     - 0
+     - +9.6 (ECO report, FF)
+     - 0
+     - not recorded
+     - as bank 8
+     - :doc:`home_20_head_flops`
    * - top 1 (grid, stand-in bank)
      - not applicable
      - floorplan and IR analysis of the top grid
@@ -472,4 +482,23 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not routed
      - 34,556 cells at synthesis
      - :doc:`home_18_landing`
-
+   * - top 19
+     - as top 18, scripts of commit c8899cf
+     - placement, clock tree and global route; lost with its build folder during global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not recorded
+     - :doc:`home_20_head_flops`
+   * - top 20
+     - array results landing per bank (commit 581f82c), bank views of run bank 9
+     - scan head flops, 2.0 um M8/M9 (commit eebbf90); floorplan and placement on the placed bank's abstract, tree and global route on the bank's global-route views; TOP20STAGE
+     - -25.8 placed; -184.1 after the tree; TOP20WNS
+     - -178.9 placed; -10,395 after the tree; TOP20TNS
+     - -1.3 FF placed (ideal clocks); +14.8 FF after the tree (5,260 hold buffers); TOP20HOLD
+     - TOP20OVERFLOW
+     - TOP20DRC
+     - 35,304 cells at synthesis; 61% of the core with the banks placed
+     - :doc:`home_20_head_flops`

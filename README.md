@@ -20,27 +20,29 @@ ports, registers and every outcome where requests meet in
 
 Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
 figures are from run bank 8, built by the RTL and scripts of commit 05fffee
-(`runs/signoff.csv` holds its sign-off figures). The top's routed figures are
-from run top 17, on the RTL of commit 545cb63, placed and routed with the
-scripts of commit 6f747e9 and f397b0e and finished with those of commit
-a516132; its sign-off is that of commit 28c2493. The present RTL (commit
-c9c556a, responses landing in registers) has been placed only (run top 18),
-and its bench figures are those of the RTL. Figures that rest on the
-typical-only SRAM view are estimates.
+(`runs/signoff.csv` holds its sign-off figures); run bank 9 rebuilt it from an
+empty build folder at commit 581f82c with the same ECO figures, and signs off
+with SIGNOFF PASS and the same figures. The top's routed figures are from run
+top 17, on the RTL of commit 545cb63, placed and routed with the scripts of
+commit 6f747e9 and f397b0e and finished with those of commit a516132; its
+sign-off is that of commit 28c2493. The present RTL (commit 581f82c) has been
+placed and given its clock tree in run top 20, and its global route with
+repair was started again at commit 4d44037. The bench figures are those of the
+present RTL. Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | at least 1.95 requests per cycle | 1.985 (1.983 in the RTL of run top 17) | bench `workload` |
 | request to response without contention | at most 12 cycles | 11 (10 in the RTL of run top 17) | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | **not met**: -384.8 ps with the RTL of run top 18, all of it on scan-port paths into the banks; -104.0 ps without them (the array read select, since moved behind per-bank landing registers and not yet placed), against -214.5 ps with the RTL before | top 18, top 17 |
+| top setup at SS after placement | no worse than -56 ps | met: -25.8 ps (TNS -178.9 ps; the request port's age lookup) with the RTL of commit 581f82c, the scan head flops and the final bank views; -384.8 ps in run top 18 | top 20 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
 | top setup / hold | 0 at SS and FF | **not met** at sign-off: setup -588.0 ps at SS, -159.2 ps at FF; hold -40.3 ps at FF, -26.7 ps at TT; flat timing -566.9 ps setup at slow, -40.3 ps hold at fast | top 17, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
-| top size | 12,000 planned, 24,000 limit | 34,556 cells at synthesis with the present RTL (33,141 in run top 17), **over the plan** (size bar 36,000 met) | top 18, top 17 |
+| top size | 12,000 planned, 24,000 limit | 35,304 cells at synthesis with the present RTL (34,556 in run top 18, 33,141 in run top 17), **over the plan** (size bar 36,000 met) | top 20 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
 | top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
-| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top **2.258% VDD, 2.171% VSS, not met** (sign-off, at `u_bank3`; 1.36% and 1.57% estimated on the floorplan) | bank 8, top 17 |
+| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top **2.258% VDD, 2.171% VSS, not met** (sign-off of run top 17, at `u_bank3`); with 2.0 um M8 and M9 straps the floorplan estimate at the banks' sign-off power is 1.46% VDD and 1.75% VSS (1.69% and 1.95% with the 1.6 um straps of run top 17) | bank 8, top 17, top 20 |
 | SLVT cells | at most 35% | bank 1.2%, top 2.92% (final, after the ECO's slew-driver swaps) | bank 8, top 17, `make check-vt` |
 | gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.53% (final) | bank 8, top 17, `make check-gating` |
 | idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); top 30.3% and 45.1%, **not met** (final top of run top 17 with extracted wires: 13.91 mW of cells at full load, of it 6.31 mW clock; the clock network takes 3.40 of the 4.22 mW at idle) | `make power` |
@@ -53,6 +55,13 @@ typical-only SRAM view are estimates.
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
 | sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks (again at commit 28c2493, and with `--record` at commit 893fd1f with the present RTL: 27 checks, power 37.27 mW); top: **SIGNOFF OPEN**, 24 checks passed (DRC, LVS trace, equivalence, gate-level bench, crossings and levels among them); slack, electrical, clocks, IR and routing fail, each in `signoff/pending` | bank 8, top 17 |
+
+## RTL freeze
+
+The RTL is frozen at commit 581f82c, the RTL of run top 20, which places
+within the -56 ps goal at the top and signs off at the bank. A later RTL
+change needs a reason from a timing or power report, a review finding or a
+failing test, named in its commit.
 
 ## Status
 
@@ -74,21 +83,23 @@ Open, each in `signoff/pending` where it is a sign-off item:
   -40.3 ps hold at FF, with 1,623 pins over the slew limit (up to 1.635 ns)
   and 38 clock pins over the clock-slew limit at TT. The placement's wire
   estimate was far short of the routed wires on long nets between placement
-  buffers, and the top had no repair at global route. Commit c8899cf repairs
-  slew and hold on the global routes; run top 19 (`make grt-home` at that
-  commit, with the present RTL) had not reached global route when the
-  session's work stopped.
-- The top's placed setup goal. The RTL of run top 18 lands the banks' responses
-  in registers: functional paths place at -104.0 ps (the register port's array
-  read select, run top 18) against -214.5 ps before. The present RTL lands each
-  bank's array result in registers of its own and selects a cycle later, which
-  takes that path apart; it has not been placed yet. The scan-port paths into
-  the banks' `scan_in` pins (-384.8 ps), which sign-off times in functional
-  mode with the 440 ps mesh budget, need a register beside the port ahead of
-  each bank chain or another way out of functional timing.
-- The top's IR: 2.258% VDD and 2.171% VSS at `u_bank3` against 2.0%.
+  buffers, and the top had no repair at global route. Run top 20 (present
+  RTL, scan head flops) places at -25.8 ps and reaches -184.1 ps after the
+  tree on the placement's estimate; the global-route hook now buffers clock
+  nets over 80 ps at SS and repairs slew, setup and hold on the global routes
+  (commits 89a5a6d and 4d44037). Run top 20's global route with that repair
+  had not finished when this README was written; the top has not been routed
+  with it.
+- The top's IR: 2.258% VDD and 2.171% VSS at `u_bank3` against 2.0% (run
+  top 17). The 2.0 um M8 and M9 straps of run top 20 lower the floorplan
+  estimate by 0.2 points on each rail; no routed top has them yet.
 - Nine top nets have 9 um of wire on M8, above the top routing layer (run top
-  17); commit c8899cf keeps the detailed router within M7 from now on.
+  17); commit c8899cf keeps the detailed router within M7 from now on, which
+  no routed top has shown yet.
+- The scan stitch leaves each bank chain's `scan_out` port bit name on the
+  bank-side net; the route stage's hook renames the port nets before
+  detailed routing (commit fffdd75). The stitch itself should name them
+  right, which would move the placement stage's inputs.
 - The bank's partial-load power is 45.3% of full load against 40%: the bank's
   own sweep holds its root gate open, passing empty rows at one a cycle. The
   top's, on its final layout, is 30.3% idle and 45.1% partial: its clock
@@ -97,7 +108,6 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
-- RTL freeze is not declared: the top's RTL still has to close timing.
 - `make ci` is longer than the 20-minute aim: the mutant checks alone take
   about 10 minutes at the bank and 10 to 20 at the top.
 
