@@ -3,27 +3,29 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.result
 
+# A step's verdict goes to its own result file, so that steps can run side by side.
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
   local start=$SECONDS
+  echo "FAIL $name (did not finish)" > "build/ci/$name.result"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" > "build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s)"
+    echo "FAIL $name ($((SECONDS - start)) s)" > "build/ci/$name.result"
   fi
+  echo "=== $name: $*"
+  cat "build/ci/$name.result"
   tail -n 5 "build/ci/$name.log"
 }
 
 # function: lock, design.json, bench runs, line and branch coverage, and mutants at both levels
-step bank_function signoff run signoff/htm_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function
-step home_function signoff run signoff/htm_home.toml --only lock,design,bench,coverage,mutants --out build/ci/home_function
+# The two levels' function checks and the bank's placement need nothing of each other, so
+# they run side by side; the rest waits for the placement.
+step bank_function signoff run signoff/htm_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function &
+step home_function signoff run signoff/htm_home.toml --only lock,design,bench,coverage,mutants --out build/ci/home_function &
 
 # the main partition through global placement
 step bank_place make place-bank
@@ -48,5 +50,8 @@ step vt_bank make check-vt CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_p
 step vt_catches_fault make check-vt-fault CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb
 step ir_scaled_catches_fault make check-ir-scaled-fault CHECK_WORK=build/ci/checks
 
+wait
+passed=$(cat build/ci/*.result | grep -c '^PASS')
+failed=$(cat build/ci/*.result | grep -c '^FAIL')
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

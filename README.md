@@ -108,8 +108,14 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
-- `make ci` is longer than the 20-minute aim: the mutant checks alone take
-  about 10 minutes at the bank and 10 to 20 at the top.
+- `make ci` runs the two levels' function checks beside the bank's
+  placement. With the bank already placed it took 16 minutes 8 seconds (17
+  steps passed; the top's function checks, mutants included, 968 s of it). From
+  an empty build folder the bank's synthesis, floorplan and placement add
+  about 16 minutes beside the function checks (2, 2.5 and 11 minutes in run
+  bank 9), so a clean run is expected to take a little over the 20-minute aim;
+  that has not been timed. The twelve bench runs took 30.0 s of simulation
+  together on a lightly loaded machine.
 
 ## Building and testing
 
