@@ -111,11 +111,12 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - `make ci` runs the two levels' function checks beside the bank's
   placement. With the bank already placed it took 16 minutes 8 seconds (17
   steps passed; the top's function checks, mutants included, 968 s of it). From
-  an empty build folder the bank's synthesis, floorplan and placement add
-  about 16 minutes beside the function checks (2, 2.5 and 11 minutes in run
-  bank 9), so a clean run is expected to take a little over the 20-minute aim;
-  that has not been timed. The twelve bench runs took 30.0 s of simulation
-  together on a lightly loaded machine.
+  an empty build folder and an empty `HOME` (`.ci/run` on a fresh clone of
+  commit 5631f23) it took 28 minutes 55 seconds, 17 passed, while the top's
+  global route ran on the same machine: over the 20-minute aim. The bank's
+  synthesis, floorplan and placement took 2, 2.5 and 11 minutes in run bank 9.
+  The twelve bench runs took 30.0 s of simulation together on a lightly
+  loaded machine.
 
 ## Building and testing
 
