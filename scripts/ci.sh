@@ -21,34 +21,49 @@ step() {
   tail -n 5 "build/ci/$name.log"
 }
 
+# Steps run in groups side by side; within a group they run in order, since they share a
+# folder or need the step before. Only the second set of groups waits for the bank's placement.
+
 # function: lock, design.json, bench runs, line and branch coverage, and mutants at both levels
-# The two levels' function checks and the bank's placement need nothing of each other, so
-# they run side by side; the rest waits for the placement.
 step bank_function signoff run signoff/htm_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/bank_function &
 step home_function signoff run signoff/htm_home.toml --only lock,design,bench,coverage,mutants --out build/ci/home_function &
+
+# the top's constraints on its synthesized netlist
+{
+  step home_synth make synth-home
+  step home_early signoff run signoff/htm_home.toml --early build/htm_home/1_synth.v --out build/ci/home_early
+} &
+
+# four-state run of the RTL, and its fault case
+{
+  step fourstate make sim-fourstate SIM_DIR=build/ci/sim_fourstate
+  step fourstate_catches_fault make sim-fourstate-fault SIM_DIR=build/ci/sim_fourstate
+} &
 
 # the main partition through global placement
 step bank_place make place-bank
 
 # constraints and taps before routing
-step bank_early signoff run signoff/htm_bank.toml --early build/htm_bank/3_place.odb --out build/ci/bank_early
-step home_synth make synth-home
-step home_early signoff run signoff/htm_home.toml --early build/htm_home/1_synth.v --out build/ci/home_early
+step bank_early signoff run signoff/htm_bank.toml --early build/htm_bank/3_place.odb --out build/ci/bank_early &
 
 # floorplan and scan targets on the placed bank, and the check seen to fail on a bad floorplan
-step bank_floorplan_check make check-floorplan-bank
-step floorplan_check_catches_fault make check-floorplan-fault
+{
+  step bank_floorplan_check make check-floorplan-bank
+  step floorplan_check_catches_fault make check-floorplan-fault
+} &
 
-# own checks that need only the RTL or the placed bank, and the fault case of each
-step fourstate make sim-fourstate SIM_DIR=build/ci/sim
-step fourstate_catches_fault make sim-fourstate-fault SIM_DIR=build/ci/sim
-step scan_shift_bank make sim-scan-bank SIM_DIR=build/ci/sim SCAN_BANK_DB=build/htm_bank/3_place.odb
-step scan_shift_catches_fault make sim-scan-fault SIM_DIR=build/ci/sim SCAN_BANK_DB=build/htm_bank/3_place.odb
-step gating_bank make check-gating CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb HOME_DB=
-step gating_catches_fault make check-gating-fault CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb
-step vt_bank make check-vt CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb HOME_DB=
-step vt_catches_fault make check-vt-fault CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb
-step ir_scaled_catches_fault make check-ir-scaled-fault CHECK_WORK=build/ci/checks
+# own checks on the placed bank, and the fault case of each
+{
+  step scan_shift_bank make sim-scan-bank SIM_DIR=build/ci/sim SCAN_BANK_DB=build/htm_bank/3_place.odb
+  step scan_shift_catches_fault make sim-scan-fault SIM_DIR=build/ci/sim SCAN_BANK_DB=build/htm_bank/3_place.odb
+} &
+{
+  step gating_bank make check-gating CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb HOME_DB=
+  step gating_catches_fault make check-gating-fault CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb
+  step vt_bank make check-vt CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb HOME_DB=
+  step vt_catches_fault make check-vt-fault CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb
+  step ir_scaled_catches_fault make check-ir-scaled-fault CHECK_WORK=build/ci/checks
+} &
 
 wait
 passed=$(cat build/ci/*.result | grep -c '^PASS')
