@@ -118,3 +118,19 @@ the resizer's wire parasitics. It was stopped, and the hook now repairs first
 and legalizes inside the incremental route, as the flow's own repair at global
 route does (commit 4d44037). Global route runs again from the tree's database
 with run bank 9's final views.
+
+The second global route (commit 4d44037, run bank 9's final views) reached no
+overflow in 70 minutes 32 seconds while other jobs shared the machine
+(1,639,577 um; M2 22.1%, M3 20.4%, M4 21.6%, M5 14.5%, M6 18.0%, M7 8.9% of
+the router's resources). Its hook again found 14 clock nets over 80 ps at SS
+and buffered them, and its ``repair_design`` passed 49,000 of 54,322 nets in
+about 10 minutes. The hook's setup and hold repair, and everything after it,
+had not finished when this record was written: the top has not been routed
+with the present RTL and scripts, and sign-off's figures for the top are still
+run top 17's.
+
+Not checked on run top 20: the clock-pin slew at the typical corner (the
+hook's 80 ps at SS stands in for sign-off's 60 ps at TT), the IR drop with
+its 2.0 um straps on a routed layout, and the scan shift on a final netlist
+(it passed on the tree's database with the port nets renamed as the route
+hook does).

@@ -153,7 +153,7 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - 3,400, 56%; IR 0.30%
      - :doc:`bank_08_slew`
    * - bank 9
-     - as bank 8 (commit 581f82c)
+     - as bank 8, built at commit 581f82c
      - rebuilt from an empty build folder: placement to GDS, Vt-swap ECO, views
      - +10.7 (ECO report)
      - 0
@@ -494,11 +494,11 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_20_head_flops`
    * - top 20
      - array results landing per bank (commit 581f82c), bank views of run bank 9
-     - scan head flops, 2.0 um M8/M9 (commit eebbf90); floorplan and placement on the placed bank's abstract, tree and global route on the bank's global-route views; TOP20STAGE
-     - -25.8 placed; -184.1 after the tree; TOP20WNS
-     - -178.9 placed; -10,395 after the tree; TOP20TNS
-     - -1.3 FF placed (ideal clocks); +14.8 FF after the tree (5,260 hold buffers); TOP20HOLD
-     - TOP20OVERFLOW
-     - TOP20DRC
+     - scan head flops, 2.0 um M8/M9 (commit eebbf90); floorplan and placement on the placed bank's abstract, tree on the bank's global-route views, global route on run bank 9's final views with 0 overflow, its repair hook (commit 4d44037) not finished when this row was written
+     - -25.8 placed; -184.1 after the tree
+     - -178.9 placed; -10,395 after the tree
+     - -1.3 FF placed (ideal clocks); +14.8 FF after the tree (5,260 hold buffers)
+     - 0 in the flow's global route (1,639,577 um, before the hook's repair)
+     - not routed
      - 35,304 cells at synthesis; 61% of the core with the banks placed
      - :doc:`home_20_head_flops`
