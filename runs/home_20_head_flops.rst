@@ -117,17 +117,28 @@ made no progress for 20 minutes; a stack sample showed it in FastRoute under
 the resizer's wire parasitics. It was stopped, and the hook now repairs first
 and legalizes inside the incremental route, as the flow's own repair at global
 route does (commit 4d44037). Global route runs again from the tree's database
-with run bank 9's final views.
+with run bank 9's final views. That diagnosis was wrong, as the second attempt
+showed.
 
 The second global route (commit 4d44037, run bank 9's final views) reached no
 overflow in 70 minutes 32 seconds while other jobs shared the machine
 (1,639,577 um; M2 22.1%, M3 20.4%, M4 21.6%, M5 14.5%, M6 18.0%, M7 8.9% of
 the router's resources). Its hook again found 14 clock nets over 80 ps at SS
-and buffered them, and its ``repair_design`` passed 49,000 of 54,322 nets in
-about 10 minutes. The hook's setup and hold repair, and everything after it,
-had not finished when this record was written: the top has not been routed
-with the present RTL and scripts, and sign-off's figures for the top are still
-run top 17's.
+and buffered them, and its ``repair_design``, now outside any incremental
+route, passed 51,000 of 54,322 nets in about 12 minutes and then slowed down
+as before. Three stack samples showed it in the same place: each repeater that
+``repair_design`` makes on a long net has ``ensureWireParasitic`` call the
+global router's ``updateDirtyRoutes``, which runs FastRoute with its overflow
+count over the whole grid. The slowness comes from repairing on global-route
+parasitics at this size, not from the incremental route. The hook's setup and
+hold repair, and everything after it, had not run when this record was
+written: the top has not been routed with the present RTL and scripts, and
+sign-off's figures for the top are still run top 17's.
+
+Next: repair slew and long wires before global route, on the placement's
+estimate with a maximum wire length or with wire resistance set to what the
+routed layers give, so that global route only has to legalize; then judge
+setup and hold on the global routes before detailed routing.
 
 Not checked on run top 20: the clock-pin slew at the typical corner (the
 hook's 80 ps at SS stands in for sign-off's 60 ps at TT), the IR drop with

@@ -6,8 +6,9 @@
 # were extracted (up to 1.6 ns, on long nets between placement buffers), hold at FF fell from
 # +14.7 ps after the tree to -40.3 ps, and 38 clock pins were over the clock-slew limit.
 # Each round repairs first and then legalizes inside an incremental route, as the flow's own
-# repair does. Inside an incremental route every new repeater reroutes its nets at once: run
-# top 20's repair_design had not finished its last 3,322 nets after 20 minutes that way.
+# repair does. On global-route parasitics every new repeater has the router route its nets
+# again, and in run top 20 repair_design spent more than 20 minutes on its last 3,322 nets,
+# inside an incremental route and outside one alike; the repair here is too slow at this size.
 
 # Clock nets of the top's registers whose pins are over the threshold at the slow corner
 proc home_slow_clock_nets {threshold} {
