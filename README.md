@@ -87,9 +87,12 @@ Open, each in `signoff/pending` where it is a sign-off item:
   RTL, scan head flops) places at -25.8 ps and reaches -184.1 ps after the
   tree on the placement's estimate; the global-route hook now buffers clock
   nets over 80 ps at SS and repairs slew, setup and hold on the global routes
-  (commits 89a5a6d and 4d44037). Run top 20's global route with that repair
-  had not finished when this README was written; the top has not been routed
-  with it.
+  (commits 89a5a6d and 4d44037). Run top 20's global route reached no
+  overflow twice, but its repair_design on global-route parasitics did not
+  get through the last 3,322 of 54,322 nets in 20 minutes either time: each
+  repeater reroutes through the global router. Slew and long wires need
+  repair before global route instead; the top has not been routed with the
+  present RTL and scripts.
 - The top's IR: 2.258% VDD and 2.171% VSS at `u_bank3` against 2.0% (run
   top 17). The 2.0 um M8 and M9 straps of run top 20 lower the floorplan
   estimate by 0.2 points on each rail; no routed top has them yet.
