@@ -75,7 +75,10 @@ the top's flow to GDS (run top 17: detailed route with no violation, sign-off
 DRC passing on its windows, LVS trace, equivalence and the gate-level bench on
 the final netlists), and the project's own checks (gating, SLVT, utilization
 and channels, port-register clocks, IR at 1.25 times, four-state and scan
-shift simulation, power ratios, flat timing), each seen to fail on a bad input.
+shift simulation, power ratios, flat timing), each seen to fail on a bad input,
+the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
+-25.8 ps in run top 20, against -56 ps), and CI within 20 minutes from an
+empty build folder.
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
@@ -111,15 +114,6 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
-- `make ci` runs the two levels' function checks beside the bank's
-  placement. With the bank already placed it took 16 minutes 8 seconds (17
-  steps passed; the top's function checks, mutants included, 968 s of it). From
-  an empty build folder and an empty `HOME` (`.ci/run` on a fresh clone of
-  commit 5631f23) it took 28 minutes 55 seconds, 17 passed, while the top's
-  global route ran on the same machine: over the 20-minute aim. The bank's
-  synthesis, floorplan and placement took 2, 2.5 and 11 minutes in run bank 9.
-  The twelve bench runs took 30.0 s of simulation together on a lightly
-  loaded machine.
 
 ## Building and testing
 
@@ -139,3 +133,10 @@ Verilog, and rumur for the protocol models (Debian package `rumur`).
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 
 `build/` holds every result and may be a link to a cache folder.
+
+`make ci` runs its steps in groups side by side. From an empty build folder
+and an empty `HOME` (`.ci/run` on a fresh clone of commit 1d044ba) it took
+17 minutes 50 seconds, 17 passed, while the top's global route ran on the
+same machine; with the steps in order it had taken 28 minutes 55 seconds
+(commit 5631f23). The twelve bench runs took 30.0 s of simulation together on
+a lightly loaded machine.
