@@ -8,7 +8,9 @@
 # Each round repairs first and then legalizes inside an incremental route, as the flow's own
 # repair does. On global-route parasitics every new repeater has the router route its nets
 # again, and in run top 20 repair_design spent more than 20 minutes on its last 3,322 nets,
-# inside an incremental route and outside one alike; the repair here is too slow at this size.
+# inside an incremental route and outside one alike. Long wires are therefore repaired before
+# global route on the placement's estimate (flow/htm_home/grt_pre.tcl), and the reroutes here
+# run with fewer congestion iterations.
 
 # Clock nets of the top's registers whose pins are over the threshold at the slow corner
 proc home_slow_clock_nets {threshold} {
@@ -52,7 +54,22 @@ proc home_buffer_clock_net {net index} {
   }
 }
 
+source flow/htm_home/onto_rows.tcl
+
+# The global routes before any repair, kept so that the repairs below can be run again from
+# them without routing again (the routing itself takes about an hour at the top).
+write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+
+# Each repair below has the router route the nets it changes at once. After the first route,
+# the router's congestion iterations (30, GLOBAL_ROUTE_ARGS) would run again over the whole grid
+# for any overflow that such a reroute makes; the repairs' reroutes get fewer, and what overflow
+# remains goes to the detailed router, as after the first route.
+grt::set_congestion_iterations $::env(HOME_GRT_REPAIR_CONGESTION_ITERATIONS)
+
 estimate_parasitics -global_routing
+utl::info FLW 984 [format "global routes before repair: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_1_grt_slew_before_repair.rpt
 set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
 set index 0
 foreach net [dict keys $slow_nets] {
@@ -62,6 +79,7 @@ foreach net [dict keys $slow_nets] {
 utl::info FLW 981 "$index clock nets over $::env(HOME_GRT_CLOCK_SLEW) ps at slow, each given clock buffers"
 repair_design -verbose
 global_route -start_incremental
+home_move_onto_rows
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
@@ -71,12 +89,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(HOME_GRT_SETUP_MARGIN) -verbose
 global_route -start_incremental
+home_move_onto_rows
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOME_GRT_HOLD_MARGIN) -verbose
 global_route -start_incremental
+home_move_onto_rows
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 

@@ -1,5 +1,30 @@
 # Global route hook at the top, used as PRE_GLOBAL_ROUTE_TCL
 #
+# Long wires and slew are repaired here, on the placement's estimate, so that the repair on the
+# global routes (flow/htm_home/grt_post.tcl) only has the nets left that the routes lengthen. On
+# run top 20's tree database the estimate showed 14 pins over the slew limit (u_bank4/in_line up
+# to 606 ps) and 1,259 nets with a bounding box over 150 um, and repair_design on the global
+# routes had to buffer them one by one, rerouting after each, which did not end (run top 20).
+# With a maximum wire length of 150 um the repair took 22 s on that database and added 1,246
+# buffers.
+source flow/htm_home/onto_rows.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(HOME_GRT_MAX_WIRE_LENGTH) -slew_margin $::env(HOME_GRT_SLEW_MARGIN) -verbose
+home_move_onto_rows
+detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
+# Legalization moves the buffers that the repair put over a bank out to the nearest channel or
+# band, which lengthens their nets again; a second round repairs those.
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(HOME_GRT_MAX_WIRE_LENGTH) -slew_margin $::env(HOME_GRT_SLEW_MARGIN) -verbose
+home_move_onto_rows
+detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
+check_placement
+estimate_parasitics -placement
+utl::info FLW 983 [format "before global route, after the long-wire repair: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+
 # The router takes a layer that a macro obstructs below and that the top of the routing range
 # bounds above as blocked over the macro: with M7 the top routing layer it counted no M7 over the
 # banks (M7 resources 1,485,238 over the die, against 2,606,695 with M8 in the range; run top 10),
