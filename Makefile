@@ -42,11 +42,13 @@ finish_inputs = build/$(1)/eco.stamp
 keep_routed = cp build/$(1)/5_route.odb build/$(1)/5_route_routed.odb && cp build/$(1)/5_route.sdc build/$(1)/5_route_routed.sdc
 # Setup is repaired to 10 ps above the target on extracted wires, since new wires are estimated.
 eco_run = run RUN_SCRIPT=flow/common/eco.tcl ECO_SETUP_MARGIN=10 ECO_REPAIR=$(ECO_REPAIR_$(1)) 'ECO_LATE_CLOCK_SINKS=$(ECO_LATE_$(1))' RUN_LOG_NAME_STEM=5_4_eco
-# The top's routed misses (run top 17 on extracted wires: setup -607.3 ps, 2,968 pins over the
-# slew limit, up to 1.6 ns, behind wires that the placement estimate had far shorter in delay)
-# need buffers and new wires, not Vt swaps, so its ECO reports and swaps only the slew drivers.
+# The top's routed misses of run top 17 (setup -607.3 ps, 2,968 pins over the slew limit, up to
+# 1.6 ns, behind long wires that the placement estimate had far shorter in delay) needed buffers
+# and new wires. From run top 21 the long wires are buffered before global route and slew is
+# repaired on the global routes, so what remains on extracted wires is repaired by Vt swaps at
+# both levels.
 ECO_REPAIR_htm_bank = 1
-ECO_REPAIR_htm_home = 0
+ECO_REPAIR_htm_home = 1
 # port registers that sign-off found clocked late against the mean arrival (run bank 7)
 ECO_LATE_htm_bank = u_datapath.read_words[258]
 eco_apply = $(call orfs,$(1)) run RUN_SCRIPT=flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply

@@ -10,6 +10,16 @@
 source flow/htm_home/onto_rows.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
+
+# Flow-only exception, written into the stage's SDC for the later stages: setup to the banks'
+# scan_in pins. The flow times the functional and shift paths together at the functional clock
+# (flow/htm_home/flow.sdc leaves scan_en free). Outside shift, each bank's scan_in is held at 0
+# by the head flop ahead of it (the sign-off's [[inserted]] entry holds u_bank*/scan_in at 0 in
+# the functional mode), and in shift the path runs at the 10 ns shift clock, which the shift
+# mode's sign-off times. On run top 21's first attempt these 550 um paths from the head flops
+# at the west edge were the worst setup endpoints (-253.3 ps before global route) and setup
+# repair spent its passes on them. Their hold check stays, so that shift hold is repaired.
+set_false_path -setup -to [get_pins u_bank*/scan_in*]
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(HOME_GRT_MAX_WIRE_LENGTH) -slew_margin $::env(HOME_GRT_SLEW_MARGIN) -verbose
 home_move_onto_rows
@@ -23,6 +33,19 @@ detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 check_placement
 estimate_parasitics -placement
 utl::info FLW 983 [format "before global route, after the long-wire repair: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+# Setup and hold on the placement's estimate, so that the repair on the global routes has only
+# what the routes change (on run top 20's tree database, without the scan_in paths, setup repair
+# took the worst slack from -253 ps to -82 ps in its first 100 moves). The buffers that the
+# repairs add are legalized as above.
+repair_timing -setup -setup_margin $::env(HOME_GRT_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOME_GRT_HOLD_MARGIN) -verbose
+home_move_onto_rows
+detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
+check_placement
+estimate_parasitics -placement
+utl::info FLW 986 [format "before global route, after setup and hold repair: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
 
 # The router takes a layer that a macro obstructs below and that the top of the routing range
