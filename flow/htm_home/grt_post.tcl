@@ -83,18 +83,20 @@ home_move_onto_rows
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Setup. The flow leaves it to here: after the tree of run top 20 the worst paths were the head
-# scan flops' long wires into the banks (-184 ps) and the request ports' age lookup, none of
-# them repaired by timing before.
+# Setup and hold were repaired before global route on the placement's estimate, with the
+# margins HOME_GRT_SETUP_MARGIN and HOME_GRT_HOLD_MARGIN (flow/htm_home/grt_pre.tcl). Here only
+# what the global routes change is repaired: setup to 0 and hold to 10 ps. Each move here
+# reroutes its nets, so a repair to the full margins would touch every endpoint that the routes
+# move by a few picoseconds (the hold repair before global route passed 6,350 endpoints).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(HOME_GRT_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -verbose
 global_route -start_incremental
 home_move_onto_rows
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOME_GRT_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 home_move_onto_rows
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)

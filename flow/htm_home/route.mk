@@ -24,12 +24,14 @@ export HOME_GRT_M7_ADJUSTMENT = 0.0
 export ADDITIONAL_GDS = $(BANK_DIR)/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Hold is repaired on the global routes with this margin (flow/htm_home/grt_post.tcl): the
-# routed extraction of run top 17 came out 55 ps below the tree's hold slack at FF.
+# Hold is repaired before global route on the placement's estimate with this margin
+# (flow/htm_home/grt_pre.tcl), and to 10 ps on the global routes: the routed extraction of run
+# top 17 came out 55 ps below the tree's hold slack at FF.
 export HOME_GRT_HOLD_MARGIN = 30
 
-# Setup is repaired on the global routes with this margin, and register clock pins over the
-# clock-slew threshold at the slow corner get a clock buffer there (flow/htm_home/grt_post.tcl).
+# Setup is repaired before global route on the placement's estimate with this margin, and to 0
+# on the global routes; register clock pins over the clock-slew threshold at the slow corner get
+# a clock buffer on the global routes (flow/htm_home/grt_post.tcl).
 # The specification's clock-pin limit is 60 ps at the typical corner, which the flow does not
 # load; at the slow corner the threshold is 80 ps.
 export HOME_GRT_SETUP_MARGIN = 20
