@@ -9,8 +9,8 @@
 # repair does. On global-route parasitics every new repeater has the router route its nets
 # again, and in run top 20 repair_design spent more than 20 minutes on its last 3,322 nets,
 # inside an incremental route and outside one alike. Long wires are therefore repaired before
-# global route on the placement's estimate (flow/htm_home/grt_pre.tcl), and the reroutes here
-# run with fewer congestion iterations.
+# global route on the placement's estimate (flow/htm_home/grt_pre.tcl), and the repairs here
+# work on a snapshot of the global routes' parasitics (below).
 
 # Clock nets of the top's registers whose pins are over the threshold at the slow corner
 proc home_slow_clock_nets {threshold} {
@@ -57,19 +57,37 @@ proc home_buffer_clock_net {net index} {
 source flow/htm_home/onto_rows.tcl
 
 # The global routes before any repair, kept so that the repairs below can be run again from
-# them without routing again (the routing itself takes about an hour at the top).
-write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
-
-# Each repair below has the router route the nets it changes at once. After the first route,
-# the router's congestion iterations (30, GLOBAL_ROUTE_ARGS) would run again over the whole grid
-# for any overflow that such a reroute makes; the repairs' reroutes get fewer, and what overflow
-# remains goes to the detailed router, as after the first route.
-grt::set_congestion_iterations $::env(HOME_GRT_REPAIR_CONGESTION_ITERATIONS)
+# them without routing again (the routing itself takes about an hour at the top). A session
+# that starts from that database sets HOME_GRT_RESUMED and does not write it again.
+if {![info exists ::env(HOME_GRT_RESUMED)]} {
+  write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+}
 
 estimate_parasitics -global_routing
 utl::info FLW 984 [format "global routes before repair: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
   [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
 report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_1_grt_slew_before_repair.rpt
+
+# The repairs work on a snapshot of the global routes' parasitics. Repairing on the live
+# global-route parasitics has the router route each changed net at once, and every such reroute
+# runs FastRoute's congestion bookkeeping over the whole grid: in run top 21 repair_design made
+# about one repeater in 4 s that way, and its setup repair would have followed with a miss of
+# -444 ps (stack samples: makeRepeater, ensureWireParasitic, updateDirtyRoutes, FastRouteCore::run).
+# The global routes' parasitics are written as SPEF and read back for each corner under the
+# placement's estimator, so that the nets the repairs do not touch keep their routed RC, and the
+# nets they make or change are estimated from the placement until the incremental route below
+# routes them all at once.
+set grt_spef $::env(RESULTS_DIR)/5_1_grt_estimate.spef
+estimate_parasitics -global_routing -spef_file $grt_spef
+estimate_parasitics -placement
+# The estimator writes one file a corner, named after it.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file rootname $grt_spef]_$corner.spef
+}
+utl::info FLW 988 [format "global-route parasitics read back: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+global_route -start_incremental
 set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
 set index 0
 foreach net [dict keys $slow_nets] {
@@ -78,38 +96,36 @@ foreach net [dict keys $slow_nets] {
 }
 utl::info FLW 981 "$index clock nets over $::env(HOME_GRT_CLOCK_SLEW) ps at slow, each given clock buffers"
 repair_design -verbose
-global_route -start_incremental
 home_move_onto_rows
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Setup and hold were repaired before global route on the placement's estimate, with the
-# margins HOME_GRT_SETUP_MARGIN and HOME_GRT_HOLD_MARGIN (flow/htm_home/grt_pre.tcl). Here only
-# what the global routes change is repaired: setup to 0 and hold to 10 ps. Each move here
-# reroutes its nets, so a repair to the full margins would touch every endpoint that the routes
-# move by a few picoseconds (the hold repair before global route passed 6,350 endpoints).
-estimate_parasitics -global_routing
+# margins HOME_GRT_SETUP_MARGIN and HOME_GRT_HOLD_MARGIN (flow/htm_home/grt_pre.tcl). Here what
+# the global routes change is repaired: setup to 0 and hold to 10 ps.
 repair_timing -setup -setup_margin 0 -verbose
-global_route -start_incremental
-home_move_onto_rows
-detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
-
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -verbose
-global_route -start_incremental
 home_move_onto_rows
 detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+check_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
 set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
 utl::info FLW 982 "after repair: setup WNS [format %.1f [worst_slack -corner slow -max]] ps at slow, hold WNS [format %.1f [worst_slack -corner fast -min]] ps at fast, [dict size $slow_nets] clock nets over the slew threshold"
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_1_grt_slew_after_repair.rpt
 
 # The M8 blockage of flow/htm_home/grt_pre.tcl leaves the database once the guides exist, and
 # the routing range goes back to the flow's, which the detailed router reads from the
 # database: with M8 left in the range, it put 9 um of wire on M8 in run top 17, above the
 # specification's top routing layer.
-odb::dbObstruction_destroy $::home_m8_blockage
+set m8_blockages {}
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq [[ord::get_db_tech] findLayer M8]} {
+    lappend m8_blockages $obstruction
+  }
+}
+foreach obstruction $m8_blockages {
+  odb::dbObstruction_destroy $obstruction
+}
 set_routing_layers -signal $::env(HOME_GRT_BOTTOM)-$::env(HOME_GRT_TOP)
 utl::info FLW 961 "M8 blockage removed after global route; signal layers $::env(HOME_GRT_BOTTOM) to $::env(HOME_GRT_TOP)"

@@ -31,13 +31,23 @@ place-home: floorplan-home
 home_cts_inputs = build/htm_home/place.stamp flow/htm_home/cts.mk flow/htm_home/cts_pre.tcl flow/htm_home/clock_balance.tcl \
 	flow/htm_home/cts_post.tcl flow/htm_home/flow.sdc flow/htm_home/parasitics.tcl constraints/htm_home/func.sdc
 home_grt_inputs = build/htm_home/cts.stamp flow/htm_home/route.mk flow/htm_home/parasitics.tcl \
-	flow/htm_home/grt_pre.tcl flow/htm_home/grt_post.tcl flow/htm_home/onto_rows.tcl
+	flow/htm_home/grt_pre.tcl flow/htm_home/grt_post.tcl flow/htm_home/onto_rows.tcl flow/htm_home/grt_resume.tcl
 
 cts-home: place-home
 	$(call stage,htm_home,cts,$(home_cts_inputs),do-cts)
 
 grt-home: cts-home
 	$(call stage,htm_home,grt,$(home_grt_inputs),do-5_1_grt)
+
+# The global-route stage's end again, from the global routes that its hook saved before repair
+# (flow/htm_home/grt_resume.tcl), without routing again; the stage's stamp is then written as
+# the stage rule writes it.
+.PHONY: grt-resume-home
+grt-resume-home:
+	@test -f build/htm_home/5_1_grt_unrepaired.odb || { echo "no unrepaired global routes: run make grt-home"; exit 1; }
+	rm -f build/htm_home/grt.stamp
+	$(call orfs,htm_home) run RUN_SCRIPT=flow/htm_home/grt_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_resume
+	@{ echo '$(DONT_USE) $(NUM_CORES) do-5_1_grt'; sha256sum $(home_grt_inputs); } | sha256sum | cut -c1-64 > build/htm_home/grt.stamp
 
 # Run top 15's detailed route reached 21 violations at its fifth pass and kept them to its tenth,
 # at one to four minutes a pass, so the router stops after twelve passes instead of 64; what is
