@@ -74,45 +74,50 @@ report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_1_grt_slew_befor
 # about one repeater in 4 s that way, and its setup repair would have followed with a miss of
 # -444 ps (stack samples: makeRepeater, ensureWireParasitic, updateDirtyRoutes, FastRouteCore::run).
 # The global routes' parasitics are written as SPEF and read back for each corner under the
-# placement's estimator, so that the nets the repairs do not touch keep their routed RC, and the
-# nets they make or change are estimated from the placement until the incremental route below
-# routes them all at once.
-set grt_spef $::env(RESULTS_DIR)/5_1_grt_estimate.spef
-estimate_parasitics -global_routing -spef_file $grt_spef
-estimate_parasitics -placement
-# The estimator writes one file a corner, named after it.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $grt_spef]_$corner.spef
-}
-utl::info FLW 988 [format "global-route parasitics read back: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
-
-global_route -start_incremental
-set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
+# placement's estimator, so that the nets the repairs do not touch keep their routed RC.
+#
+# The nets that a round makes or changes are estimated from the placement until the round's
+# incremental route, which routes them round the banks again: in run top 21 one round left
+# setup at -349.1 ps and 485 pins over the slew limit on the new global routes (up to 2.1 ns on
+# bank inputs). Each further round repairs those on their own global routes.
 set index 0
-foreach net [dict keys $slow_nets] {
-  home_buffer_clock_net $net $index
-  incr index
+for {set round 1} {$round <= $::env(HOME_GRT_REPAIR_ROUNDS)} {incr round} {
+  set grt_spef $::env(RESULTS_DIR)/5_1_grt_estimate_$round.spef
+  estimate_parasitics -global_routing -spef_file $grt_spef
+  estimate_parasitics -placement
+  # The estimator writes one file a corner, named after it.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $grt_spef]_$corner.spef
+  }
+  utl::info FLW 988 [format "round $round, global-route parasitics read back: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+  global_route -start_incremental
+  set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
+  foreach net [dict keys $slow_nets] {
+    home_buffer_clock_net $net $index
+    incr index
+  }
+  utl::info FLW 981 "round $round: $index clock nets over $::env(HOME_GRT_CLOCK_SLEW) ps at slow, each given clock buffers"
+  repair_design -verbose
+  home_move_onto_rows
+  detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
+
+  # Setup and hold were repaired before global route on the placement's estimate, with the
+  # margins HOME_GRT_SETUP_MARGIN and HOME_GRT_HOLD_MARGIN (flow/htm_home/grt_pre.tcl). Here what
+  # the global routes change is repaired: setup to 0 and hold to 10 ps.
+  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+  home_move_onto_rows
+  detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
+  check_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
+
+  estimate_parasitics -global_routing
+  set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
+  utl::info FLW 982 "after repair round $round: setup WNS [format %.1f [worst_slack -corner slow -max]] ps at slow, hold WNS [format %.1f [worst_slack -corner fast -min]] ps at fast, [dict size $slow_nets] clock nets over the slew threshold"
+  report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_1_grt_slew_after_repair_$round.rpt
 }
-utl::info FLW 981 "$index clock nets over $::env(HOME_GRT_CLOCK_SLEW) ps at slow, each given clock buffers"
-repair_design -verbose
-home_move_onto_rows
-detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
-
-# Setup and hold were repaired before global route on the placement's estimate, with the
-# margins HOME_GRT_SETUP_MARGIN and HOME_GRT_HOLD_MARGIN (flow/htm_home/grt_pre.tcl). Here what
-# the global routes change is repaired: setup to 0 and hold to 10 ps.
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-home_move_onto_rows
-detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
-check_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-
-estimate_parasitics -global_routing
-set slow_nets [home_slow_clock_nets $::env(HOME_GRT_CLOCK_SLEW)]
-utl::info FLW 982 "after repair: setup WNS [format %.1f [worst_slack -corner slow -max]] ps at slow, hold WNS [format %.1f [worst_slack -corner fast -min]] ps at fast, [dict size $slow_nets] clock nets over the slew threshold"
-report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_1_grt_slew_after_repair.rpt
 
 # The M8 blockage of flow/htm_home/grt_pre.tcl leaves the database once the guides exist, and
 # the routing range goes back to the flow's, which the detailed router reads from the

@@ -43,6 +43,9 @@ export HOME_GRT_CLOCK_BUFFER = $(CTS_BUF_LIST)
 # buffer is about 170 um; 150 leaves room for the routes' detours round the banks.
 export HOME_GRT_MAX_WIRE_LENGTH = 150
 export HOME_GRT_SLEW_MARGIN = 10
+# Rounds of repair on the global routes, each on a snapshot of their parasitics and ending in an
+# incremental route of what it changed (flow/htm_home/grt_post.tcl)
+export HOME_GRT_REPAIR_ROUNDS = 2
 
 # The flow's own repair at global route is left out at the top: the setup miss is the RTL's (run top 7),
 # and hold is repaired after the tree.
