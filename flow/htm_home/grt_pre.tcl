@@ -20,6 +20,17 @@ set_propagated_clock [all_clocks]
 # at the west edge were the worst setup endpoints (-253.3 ps before global route) and setup
 # repair spent its passes on them. Their hold check stays, so that shift hold is repaired.
 set_false_path -setup -to [get_pins u_bank*/scan_in*]
+
+# Legalization after a repair, then the slack on the placement's estimate
+proc home_legalize_and_report {id when} {
+  home_move_onto_rows
+  detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
+  check_placement
+  estimate_parasitics -placement
+  utl::info FLW $id [format "before global route, %s: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" $when \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+}
+
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(HOME_GRT_MAX_WIRE_LENGTH) -slew_margin $::env(HOME_GRT_SLEW_MARGIN) -verbose
 home_move_onto_rows
@@ -28,12 +39,7 @@ detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
 # band, which lengthens their nets again; a second round repairs those.
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(HOME_GRT_MAX_WIRE_LENGTH) -slew_margin $::env(HOME_GRT_SLEW_MARGIN) -verbose
-home_move_onto_rows
-detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
-check_placement
-estimate_parasitics -placement
-utl::info FLW 983 [format "before global route, after the long-wire repair: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+home_legalize_and_report 983 "after the long-wire repair"
 
 # Setup and hold on the placement's estimate, so that the repair on the global routes has only
 # what the routes change (on run top 20's tree database, without the scan_in paths, setup repair
@@ -41,12 +47,7 @@ utl::info FLW 983 [format "before global route, after the long-wire repair: setu
 # repairs add are legalized as above.
 repair_timing -setup -setup_margin $::env(HOME_GRT_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOME_GRT_HOLD_MARGIN) -verbose
-home_move_onto_rows
-detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
-check_placement
-estimate_parasitics -placement
-utl::info FLW 986 [format "before global route, after setup and hold repair: setup WNS %.1f ps TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-  [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] [worst_slack -corner fast -min]]
+home_legalize_and_report 986 "after setup and hold repair"
 
 # The router takes a layer that a macro obstructs below and that the top of the routing range
 # bounds above as blocked over the macro: with M7 the top routing layer it counted no M7 over the
@@ -59,10 +60,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set ::home_m8_blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
   [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-set_global_routing_layer_adjustment $::env(HOME_GRT_BOTTOM)-M8 $::env(HOME_GRT_ADJUSTMENT)
-set_global_routing_layer_adjustment M7 $::env(HOME_GRT_M7_ADJUSTMENT)
-set_routing_layers -signal $::env(HOME_GRT_BOTTOM)-M8
-set_routing_layers -clock $::env(HOME_GRT_CLOCK_LAYERS)
+source flow/htm_home/grt_layers.tcl
 
 # The router dropped the tree's non-default rules net by net to lower congestion, rerouting
 # each time (run top 7b); the clock nets take the default rule from the start.

@@ -10,10 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 # the flow-only exception of flow/htm_home/grt_pre.tcl, with its reason there
 set_false_path -setup -to [get_pins u_bank*/scan_in*]
-set_global_routing_layer_adjustment $::env(HOME_GRT_BOTTOM)-M8 $::env(HOME_GRT_ADJUSTMENT)
-set_global_routing_layer_adjustment M7 $::env(HOME_GRT_M7_ADJUSTMENT)
-set_routing_layers -signal $::env(HOME_GRT_BOTTOM)-M8
-set_routing_layers -clock $::env(HOME_GRT_CLOCK_LAYERS)
+source flow/htm_home/grt_layers.tcl
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 

@@ -31,7 +31,8 @@ place-home: floorplan-home
 home_cts_inputs = build/htm_home/place.stamp flow/htm_home/cts.mk flow/htm_home/cts_pre.tcl flow/htm_home/clock_balance.tcl \
 	flow/htm_home/cts_post.tcl flow/htm_home/flow.sdc flow/htm_home/parasitics.tcl constraints/htm_home/func.sdc
 home_grt_inputs = build/htm_home/cts.stamp flow/htm_home/route.mk flow/htm_home/parasitics.tcl \
-	flow/htm_home/grt_pre.tcl flow/htm_home/grt_post.tcl flow/htm_home/onto_rows.tcl flow/htm_home/grt_resume.tcl
+	flow/htm_home/grt_pre.tcl flow/htm_home/grt_post.tcl flow/htm_home/onto_rows.tcl flow/htm_home/grt_resume.tcl \
+	flow/htm_home/grt_layers.tcl
 
 cts-home: place-home
 	$(call stage,htm_home,cts,$(home_cts_inputs),do-cts)
