@@ -26,8 +26,8 @@ with SIGNOFF PASS and the same figures. The top's routed figures are from run
 top 17, on the RTL of commit 545cb63, placed and routed with the scripts of
 commit 6f747e9 and f397b0e and finished with those of commit a516132; its
 sign-off is that of commit 28c2493. The present RTL (commit 581f82c) has been
-placed and given its clock tree in run top 20, and its global route with
-repair was started again at commit 4d44037. The bench figures are those of the
+placed and given its clock tree in run top 20; run top 21 repaired it before
+and after global route (commits 2e4da89 to fe9211c) and routes it. The bench figures are those of the
 present RTL. Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
@@ -84,18 +84,18 @@ Open, each in `signoff/pending` where it is a sign-off item:
 
 - The top's timing. Run top 17 signs off at -588.0 ps setup at SS and
   -40.3 ps hold at FF, with 1,623 pins over the slew limit (up to 1.635 ns)
-  and 38 clock pins over the clock-slew limit at TT. The placement's wire
-  estimate was far short of the routed wires on long nets between placement
-  buffers, and the top had no repair at global route. Run top 20 (present
-  RTL, scan head flops) places at -25.8 ps and reaches -184.1 ps after the
-  tree on the placement's estimate; the global-route hook now buffers clock
-  nets over 80 ps at SS and repairs slew, setup and hold on the global routes
-  (commits 89a5a6d and 4d44037). Run top 20's global route reached no
-  overflow twice, but its repair_design on global-route parasitics did not
-  get through the last 3,322 of 54,322 nets in 20 minutes either time: each
-  repeater reroutes through the global router. Slew and long wires need
-  repair before global route instead; the top has not been routed with the
-  present RTL and scripts.
+  and 38 clock pins over the clock-slew limit at TT. Run top 21 (present RTL)
+  repairs long wires, setup and hold on the placement's estimate before
+  global route (-4.8 ps and +28.6 ps at FF there) and in two rounds on
+  snapshots of the global routes' parasitics after it: -444.3 ps and 1,784
+  slew misses on the global routes before repair, -178.5 ps, +1.2 ps at FF
+  and 464 slew misses after. The misses come from the global router, which
+  takes the crossings between the spine and the north band up the vertical
+  channels on M3 at three to four times their length; with the channels'
+  M2 and M3 cut to a tenth (commit 65116a9) a probe routed them over the
+  banks on M7, in half the time, at -206.0 ps before repair. Run top 21 was
+  routed without that; record
+  [home_21_repair_before_route](runs/home_21_repair_before_route.rst).
 - The top's IR: 2.258% VDD and 2.171% VSS at `u_bank3` against 2.0% (run
   top 17). The 2.0 um M8 and M9 straps of run top 20 lower the floorplan
   estimate by 0.2 points on each rail; no routed top has them yet.
@@ -135,8 +135,8 @@ Verilog, and rumur for the protocol models (Debian package `rumur`).
 `build/` holds every result and may be a link to a cache folder.
 
 `make ci` runs its steps in groups side by side. From an empty build folder
-and an empty `HOME` (`.ci/run` on a fresh clone of commit 1d044ba) it took
-17 minutes 50 seconds, 17 passed, while the top's global route ran on the
-same machine; with the steps in order it had taken 28 minutes 55 seconds
-(commit 5631f23). The twelve bench runs took 30.0 s of simulation together on
+and an empty `HOME` (`.ci/run` on a fresh clone of commit 2e4da89) it took
+19 minutes 6 seconds, 17 passed, while the top's global route ran on the
+same machine (17 minutes 50 seconds at commit 1d044ba); with the steps in
+order it had taken 28 minutes 55 seconds (commit 5631f23). The twelve bench runs took 30.0 s of simulation together on
 a lightly loaded machine.
