@@ -214,8 +214,50 @@ The two act on different nets and were not tried together. The figures are
 before any repair; the times are of single-threaded global routes sharing
 the machine with the repair and the detailed route. Commit 65116a9 sets that for the
 global router (``flow/htm_home/grt_layers.tcl``, ``HOME_GRT_CHANNEL_LAYERS``
-and ``HOME_GRT_CHANNEL_ADJUSTMENT``). Run top 21 was not routed again with it,
-since the session had no time for a second global route and a detailed route.
+and ``HOME_GRT_CHANNEL_ADJUSTMENT``). Run top 21 itself was not routed again
+with it.
+
+Run top 22: the global-route stage with the channels
+----------------------------------------------------
+
+Run top 22 ran the whole global-route stage of commit 65116a9 from run top
+20's tree database, in a build folder of its own beside run top 21's detailed
+route. Its repair before global route repeated run top 21's figures exactly
+(FLW-0983 -155.8 ps, FLW-0986 -4.8 ps and +28.6 ps at FF); its global route
+repeated the probe's (1,623,880 um in 36 minutes 39 seconds, 0 overflow,
+-206.0 ps before repair). The hook's first round then stopped in the setup
+repair::
+
+    [ERROR GRT-0013] Net net50460 is not present in FastRouteCore structures when trying to merge with net net25920
+
+Removing a buffer merges its two nets inside the round's incremental route,
+and one of them had been made in the same round and had no route yet. The
+setup repair of the rounds now skips buffer removal (commit 0ebb9d0), and
+``make grt-resume-home`` finished the stage from the saved routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - run top 21 (commit fe9211c)
+     - run top 22 (commit 0ebb9d0)
+   * - global route, before repair
+     - -444.3 ps, TNS -44,076 ps; hold -50.5 ps; 1,784 slew misses
+     - -206.0 ps, TNS -23,021 ps; hold -59.7 ps; 1,022 slew misses
+   * - round 1
+     - -349.1 ps; hold -17.3 ps; 485 slew misses
+     - -108.5 ps; hold -26.3 ps; 227 slew misses
+   * - round 2
+     - -178.5 ps; hold +1.2 ps; 464 slew misses (up to 1.55 ns)
+     - -93.2 ps; hold +0.5 ps; 227 slew misses (up to 783 ps, ``u_bank4/in_line[1]``)
+
+Round 1 of run top 22 buffered 677 slew misses with 421 buffers, repaired
+471 setup endpoints (31 buffers, 187 cells resized) and 492 hold endpoints
+(154 hold buffers); round 2 found 172 slew misses and buffered none of them,
+repaired 191 setup endpoints and added 108 hold buffers. No clock net was
+over 80 ps at SS after either round. Run top 22 was not routed in detail:
+the machine's memory holds one detailed route of the top at a time (run top
+17 peaked at 24.4 GB), and run top 21's was running.
 
 
 Detailed route

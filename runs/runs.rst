@@ -512,3 +512,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - first pass of detailed route at 80% with 59,833 violations
      - as top 20, with 1,690 long-wire, 35 setup and 391 hold buffers before global route and 645 buffers and 368 hold buffers in the two rounds after it
      - :doc:`home_21_repair_before_route`
+   * - top 22
+     - as top 20 (commit 581f82c), bank views of run bank 9
+     - run top 20's tree database; the global-route stage of commit 65116a9 (vertical channels' M2 and M3 at a tenth for the global router), its repair rounds ended by ``make grt-resume-home`` at commit 0ebb9d0 after GRT-0013 in the first; not routed in detail
+     - -4.8 before global route; -206.0 on the global routes before repair, -93.2 after two rounds
+     - -23,021 on the global routes before repair
+     - +28.6 FF before global route; -59.7 on the global routes before repair, +0.5 after
+     - 0 (1,623,880 um, 36 min 39 s); 227 pins over the slew limit after repair
+     - not routed
+     - as top 21 before global route; 421 + 41 buffers and 262 hold buffers in the two rounds
+     - :doc:`home_21_repair_before_route`

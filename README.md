@@ -93,8 +93,10 @@ Open, each in `signoff/pending` where it is a sign-off item:
   takes the crossings between the spine and the north band up the vertical
   channels on M3 at three to four times their length; with the channels'
   M2 and M3 cut to a tenth (commit 65116a9) a probe routed them over the
-  banks on M7, in half the time, at -206.0 ps before repair. Run top 21 was
-  routed without that; record
+  banks on M7, in half the time, at -206.0 ps before repair; run top 22's
+  global-route stage with it ends at -93.2 ps, +0.5 ps at FF and 227 slew
+  misses (up to 783 ps), not yet routed in detail. Run top 21 was routed
+  without it; record
   [home_21_repair_before_route](runs/home_21_repair_before_route.rst).
 - The top's IR: 2.258% VDD and 2.171% VSS at `u_bank3` against 2.0% (run
   top 17). The 2.0 um M8 and M9 straps of run top 20 lower the floorplan
