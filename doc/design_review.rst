@@ -143,7 +143,13 @@ is tested, not that every variant of it is.
        unbuffered (no transition limit in the bank's views). Run top 20, with
        the banks' responses and array results landing in registers and head
        flops on the bank scan chains, places at -25.8 ps at SS with ideal
-       clocks (the request port's age lookup), within the -56 ps goal.
+       clocks (the request port's age lookup), within the -56 ps goal. On
+       the global routes the crossings between the spine and the north band
+       ran up the vertical channels on M3 at three to four times their
+       length (run top 21: -444.3 ps before repair); with the channels' M2
+       and M3 cut to a tenth for the global router they cross the banks on
+       M7, and the repaired global routes stand at -93.2 ps (run top 22). Not
+       yet routed in detail and signed off with this RTL.
    * - R11
      - With VDD and VSS bumps alternating on a 50 um grid and one feed point a
        bump, the top's drop came to about 6% against a 1.8% share.
