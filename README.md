@@ -37,7 +37,7 @@ present RTL. Figures that rest on the typical-only SRAM view are estimates.
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
 | top setup at SS after placement | no worse than -56 ps | met: -25.8 ps (TNS -178.9 ps; the request port's age lookup) with the RTL of commit 581f82c, the scan head flops and the final bank views; -384.8 ps in run top 18 | top 20 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
-| top setup / hold | 0 at SS and FF | **not met** at sign-off: setup -588.0 ps at SS, -159.2 ps at FF; hold -40.3 ps at FF, -26.7 ps at TT; flat timing -566.9 ps setup at slow, -40.3 ps hold at fast | top 17, `signoff run`, `make flat` |
+| top setup / hold | 0 at SS and FF | **not met** at sign-off: setup -588.0 ps at SS, -159.2 ps at FF; hold -40.3 ps at FF, -26.7 ps at TT; flat timing -566.9 ps setup at slow, -40.3 ps hold at fast; present RTL on the repaired global routes: -178.5 ps / +1.2 ps (run top 21), -93.2 ps / +0.5 ps (run top 22) | top 17, `signoff run`, `make flat`; top 21, top 22 (flow's estimate) |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
 | top size | 12,000 planned, 24,000 limit | 35,304 cells at synthesis with the present RTL (34,556 in run top 18, 33,141 in run top 17), **over the plan** (size bar 36,000 met) | top 20 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
