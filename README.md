@@ -27,8 +27,10 @@ top 17, on the RTL of commit 545cb63, placed and routed with the scripts of
 commit 6f747e9 and f397b0e and finished with those of commit a516132; its
 sign-off is that of commit 28c2493. The present RTL (commit 581f82c) has been
 placed and given its clock tree in run top 20; run top 21 repaired it before
-and after global route (commits 2e4da89 to fe9211c) and routes it. The bench figures are those of the
-present RTL. Figures that rest on the typical-only SRAM view are estimates.
+and after global route (commits 2e4da89 to fe9211c) and went on to detailed
+routing, which had not ended when this was written; run top 22 repeated the
+global-route stage with the flow of commit 0ebb9d0. The bench figures are
+those of the present RTL. Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -95,8 +97,8 @@ Open, each in `signoff/pending` where it is a sign-off item:
   M2 and M3 cut to a tenth (commit 65116a9) a probe routed them over the
   banks on M7, in half the time, at -206.0 ps before repair; run top 22's
   global-route stage with it ends at -93.2 ps, +0.5 ps at FF and 227 slew
-  misses (up to 783 ps), not yet routed in detail. Run top 21 was routed
-  without it; record
+  misses (up to 783 ps), not yet routed in detail. Run top 21's detailed
+  route, without it, had not ended when this was written; record
   [home_21_repair_before_route](runs/home_21_repair_before_route.rst).
 - The top's IR: 2.258% VDD and 2.171% VSS at `u_bank3` against 2.0% (run
   top 17). The 2.0 um M8 and M9 straps of run top 20 lower the floorplan
