@@ -255,7 +255,18 @@ Round 1 of run top 22 buffered 677 slew misses with 421 buffers, repaired
 471 setup endpoints (31 buffers, 187 cells resized) and 492 hold endpoints
 (154 hold buffers); round 2 found 172 slew misses and buffered none of them,
 repaired 191 setup endpoints and added 108 hold buffers. No clock net was
-over 80 ps at SS after either round. Run top 22 was not routed in detail:
+over 80 ps at SS after either round.
+
+Run top 22's remaining slew misses (a probe on its global routes, the twelve
+worst) are again crossings between the spine and the north band, now over
+the west column: ``net42128`` from (164, 126) to (164, 254) um took 264.5 um,
+124.8 um of M2 and 139.7 um of M3, out to the west band, whose M2 and M3 are
+not cut, and up it; ``net35052`` and ``net41646`` likewise. The three inputs
+``u_bank4/in_line[0..2]`` come from the west band's north end (about 280 um
+to the bank pin, 290 to 340 um routed on M2 and M3, up to 783 ps). What is
+left calls for steering long vertical runs off M3 over the whole core (or the
+resistance-aware router for them), or for buffering along the routed path;
+the repair rounds do neither. Run top 22 was not routed in detail:
 the machine's memory holds one detailed route of the top at a time (run top
 17 peaked at 24.4 GB), and run top 21's was running.
 
