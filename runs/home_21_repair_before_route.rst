@@ -275,7 +275,16 @@ Detailed route
 --------------
 
 ``make finish-home`` (detailed route, timing ECO, finishing) started on this
-database at 18:46 with eight threads. The first pass of the detailed router
-stood at 59,833 violations at 80% after 73 minutes (run top 17: 32,947 after
-its whole first pass of 40 minutes). This record is extended when the route
-and its sign-off are done.
+database at 18:46 with eight threads. The detailed router reached 0
+violations after 7 passes (74,093 after the first, 22 after the sixth) in
+3 hours 48 minutes, peak 24.9 GB (run top 17: 9 passes, about 2 hours). The
+ECO stage's extraction of the routed wires, against run top 17's::
+
+    run top 21: [INFO FLW-0961] routed, extracted: setup WNS -141.3 ps TNS -31601.5 ps at slow, hold WNS -6.4 ps at fast
+    run top 17: [INFO FLW-0961] routed, extracted: setup WNS -607.3 ps TNS -177321.7 ps at slow, hold WNS -40.3 ps at fast
+
+with 1,224 pins over the slew limit (up to 1.41 ns, ``u_bank5/in_slot[3]``)
+against 2,968; 685 slew drivers took the fastest Vt. These are the flow's
+figures (its SDC, both modes together, the banks' ``scan_in`` setup
+dropped), not sign-off's. The ECO's setup repair, finishing and sign-off had
+not ended when this record was written.
