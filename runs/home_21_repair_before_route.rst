@@ -286,5 +286,12 @@ ECO stage's extraction of the routed wires, against run top 17's::
 with 1,224 pins over the slew limit (up to 1.41 ns, ``u_bank5/in_slot[3]``)
 against 2,968; 685 slew drivers took the fastest Vt. These are the flow's
 figures (its SDC, both modes together, the banks' ``scan_in`` setup
-dropped), not sign-off's. The ECO's setup repair, finishing and sign-off had
+dropped), not sign-off's. The ECO's setup repair by Vt swaps alone (commit
+fe9211c's ``ECO_REPAIR_htm_home = 1``) then gave, on the same wires::
+
+    [INFO FLW-0965] 1262 cells swapped to a faster Vt
+    [INFO FLW-0961] after the ECO, same wires: setup WNS -22.7 ps TNS -45.2 ps at slow, hold WNS -10.0 ps at fast
+
+(989 endpoints repaired, 596 of the swaps from the repair, the rest slew
+drivers; RSZ-0062: not every setup miss repaired). Finishing and sign-off had
 not ended when this record was written.

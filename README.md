@@ -30,8 +30,8 @@ placed and given its clock tree in run top 20; run top 21 repaired it before
 and after global route (commits 2e4da89 to fe9211c) and went on to detailed
 routing (0 violations; -141.3 ps setup at SS and -6.4 ps hold at FF on
 its extracted wires with the flow's constraints, against run top 17's
--607.3 ps and -40.3 ps), whose timing ECO, finishing and sign-off had not
-ended when this was written; run top 22 repeated the
+-607.3 ps and -40.3 ps; -22.7 ps and -10.0 ps after its Vt-swap ECO),
+whose finishing and sign-off had not ended when this was written; run top 22 repeated the
 global-route stage with the flow of commit 0ebb9d0. The bench figures are
 those of the present RTL. Figures that rest on the typical-only SRAM view are estimates.
 
@@ -102,7 +102,7 @@ Open, each in `signoff/pending` where it is a sign-off item:
   global-route stage with it ends at -93.2 ps, +0.5 ps at FF and 227 slew
   misses (up to 783 ps), not yet routed in detail. Run top 21, routed
   without it, extracts at -141.3 ps and -6.4 ps at FF with 1,224 slew
-  misses (flow's constraints; its sign-off had not run when this was
+  misses, and -22.7 ps and -10.0 ps after the Vt-swap ECO (flow's constraints; its sign-off had not run when this was
   written); record
   [home_21_repair_before_route](runs/home_21_repair_before_route.rst).
 - The top's IR: 2.258% VDD and 2.171% VSS at `u_bank3` against 2.0% (run
