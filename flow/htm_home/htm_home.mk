@@ -59,8 +59,15 @@ route-home: grt-home
 eco-home: route-home
 	$(call stage,htm_home,eco,$(call eco_inputs,htm_home),$(call eco_run,htm_home),,$(call eco_apply,htm_home))
 
+# The bank's outline and obstructions are copies for the stages' hashes, not whole LEFs, and the
+# GDS merge reads every LEF in the DEF's folder (it stopped on them at run top 21): they stand
+# aside while the stage runs. The floorplan rule writes them again at every make.
+home_lefs_aside = mkdir -p build/htm_home/objects/aside && \
+	mv build/htm_home/bank_outline.lef build/htm_home/bank_obstructions.lef build/htm_home/objects/aside/ && \
+	trap 'mv build/htm_home/objects/aside/*.lef build/htm_home/' EXIT
+
 finish-home: eco-home
-	$(call stage,htm_home,finish,build/htm_home/eco.stamp $(BANK_DIR)/6_final.gds,do-finish do-gds)
+	$(call stage,htm_home,finish,build/htm_home/eco.stamp $(BANK_DIR)/6_final.gds,do-finish do-gds,$(home_lefs_aside))
 
 # Static IR drop of the top grid on the floorplan, bumps to bank pins; fails above 2.0%
 ir-floorplan-home: floorplan-home
