@@ -56,8 +56,17 @@ grt-resume-home:
 route-home: grt-home
 	$(call stage,htm_home,route,build/htm_home/grt.stamp flow/htm_home/route_pre.tcl flow/htm_home/bank_obstructions.tcl build/htm_home/bank_obstructions.lef,DETAILED_ROUTE_END_ITERATION=12 PRE_DETAIL_ROUTE_TCL=flow/htm_home/route_pre.tcl HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
 
+# The top's ECO adds hold swaps to slower twins (flow/htm_home/eco_hold.tcl) between the setup
+# swaps and their application, and then gives the banks the master of the bank's present
+# abstract (flow/htm_home/bank_master.tcl).
+home_eco_inputs = $(call eco_inputs,htm_home) flow/htm_home/eco_hold.tcl flow/htm_home/bank_master.tcl \
+	$(BANK_DIR)/htm_bank.lef
+home_eco_after = $(call orfs,htm_home) run RUN_SCRIPT=flow/htm_home/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold && \
+	$(call eco_apply,htm_home) && \
+	$(call orfs,htm_home) run RUN_SCRIPT=flow/htm_home/bank_master.tcl HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef \
+	  RUN_LOG_NAME_STEM=5_6_bank_master
 eco-home: route-home
-	$(call stage,htm_home,eco,$(call eco_inputs,htm_home),$(call eco_run,htm_home),,$(call eco_apply,htm_home))
+	$(call stage,htm_home,eco,$(home_eco_inputs),$(call eco_run,htm_home),,$(home_eco_after))
 
 # The bank's outline and obstructions are copies for the stages' hashes, not whole LEFs, and the
 # GDS merge reads every LEF in the DEF's folder (it stopped on them at run top 21): they stand
