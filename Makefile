@@ -177,13 +177,13 @@ views: abstract-bank abstract-home
 	    build/$$level/$${level}_fast.lib build/handoff/$$level/; \
 	  cp build/$$level/6_final.v build/handoff/$$level/$$level.v; \
 	  cp build/$$level/6_final.spef build/handoff/$$level/$$level.spef; \
-	  cp constraints/$$level/func.sdc constraints/$$level/shift.sdc build/handoff/$$level/; \
+	  cp constraints/$$level/*.sdc build/handoff/$$level/; \
 	done
 	@ls build/handoff/*
 
 # The whole sign-off: both levels from a clean checkout to GDS, the signoff command at each
 # level, then the project's own checks. Every step runs; the target fails if any failed.
-OWN_CHECKS = check-gating check-vt check-utilization check-port-clocks check-ir-scaled sim-fourstate \
+OWN_CHECKS = check-gating check-vt check-utilization check-port-clocks check-ir-scaled check-scan-in sim-fourstate \
 	sim-scan-bank sim-scan-home power flat
 
 .PHONY: signoff

@@ -41,8 +41,9 @@ define break_copy
 	FAULT_IN=$(2) FAULT_OUT=$(3) $(CHECK_OPENROAD) $(1)
 endef
 
-.PHONY: check-gating check-vt check-utilization check-port-clocks check-ir-scaled
+.PHONY: check-gating check-vt check-utilization check-port-clocks check-ir-scaled check-scan-in
 .PHONY: check-gating-fault check-vt-fault check-utilization-fault check-port-clocks-fault check-ir-scaled-fault
+.PHONY: check-scan-in-fault
 
 # clock gating, judged on flops behind any gate, the root gate included
 check-gating:
@@ -98,3 +99,13 @@ check-ir-scaled-fault:
 	  tests/cases/ir_scaled_fault/bank_report.json tests/cases/ir_scaled_fault/top_report.json,VSS)
 	$(call expect_failure,ir_missing_fault,python3 scripts/check_ir_scaled.py \
 	  tests/cases/ir_scaled_fault/bank_report.json tests/cases/ir_scaled_fault/top_report_without_ir.json,inputs)
+
+# The functional mode's false path to the banks' scan_in pins: in the bank, scan_in reaches only
+# SI pins of scan flops that scan_en selects; at the top, every bank's scan_en is the port's
+check-scan-in check-scan-in-fault: export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+check-scan-in:
+	$(call each_database,scripts/check_scan_in.tcl,$(BANK_DB) $(HOME_DB))
+
+check-scan-in-fault:
+	$(call break_copy,tests/cases/scan_in_fault.tcl,$(BANK_DB),$(CHECK_WORK)/scan_in_fault.odb)
+	$(call expect_failure,scan_in_fault,CHECK_DB=$(CHECK_WORK)/scan_in_fault.odb $(CHECK_OPENROAD) scripts/check_scan_in.tcl,scan_in)

@@ -10,7 +10,7 @@ PARASITICS ?= final
 CLOCK_TREE ?= $(if $(filter placement,$(PARASITICS)),0,1)
 VIEW_DIR ?= build/views/$(PARASITICS)
 FLAT_DIR ?= build/flat
-FLAT_SDC ?= constraints/htm_home/func.sdc
+FLAT_SDC ?= constraints/htm_home/func.sdc constraints/htm_home/func_bank_scan.sdc
 
 # netlist and parasitics of a level: $(1) level, $(2) database
 define flat_view
@@ -29,7 +29,7 @@ $(VIEW_DIR)/htm_home.spef: $(FINAL_HOME_DB) scripts/flat_views.tcl
 
 # one corner: $(1) corner, $(2) constraints, $(3) report name
 flat_run = mkdir -p $(FLAT_DIR); \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_CORNER=$(1) FLAT_VIEWS=$(VIEW_DIR) FLAT_SDC=$(2) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_CORNER=$(1) FLAT_VIEWS=$(VIEW_DIR) FLAT_SDC='$(2)' \
 	  FLAT_CLOCK_TREE=$(CLOCK_TREE) FLAT_REPORT=$(FLAT_DIR)/$(3).txt \
 	  sta -no_init -no_splash -exit -threads 3 scripts/flat_timing.tcl > $(FLAT_DIR)/$(3).log 2>&1
 

@@ -62,6 +62,8 @@ step bank_early signoff run signoff/htm_bank.toml --early build/htm_bank/3_place
   step gating_catches_fault make check-gating-fault CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb
   step vt_bank make check-vt CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb HOME_DB=
   step vt_catches_fault make check-vt-fault CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb
+  step scan_in_bank make check-scan-in CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb HOME_DB=
+  step scan_in_catches_fault make check-scan-in-fault CHECK_WORK=build/ci/checks BANK_DB=build/htm_bank/3_place.odb
   step ir_scaled_catches_fault make check-ir-scaled-fault CHECK_WORK=build/ci/checks
 } &
 

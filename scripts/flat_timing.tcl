@@ -5,7 +5,7 @@
 #   FLAT_CORNER      slow or fast
 #   FLAT_VIEWS       folder with htm_bank.v, htm_bank.spef, htm_home.v and htm_home.spef
 #                    (scripts/flat_views.tcl)
-#   FLAT_SDC         the top's functional constraints
+#   FLAT_SDC         the top's functional constraints, one or more files read in order
 #   FLAT_CLOCK_TREE  1 when both levels have their clock trees built
 #   FLAT_REPORT      file for the figures and paths
 
@@ -66,7 +66,9 @@ foreach bank $banks {
 step "parasitics read"
 
 set clock_tree_built $::env(FLAT_CLOCK_TREE)
-read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
 # The SRAM has only a typical view, so its cells get 10% derates at every corner, as in the
 # bank's own constraints, which this session does not read.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]

@@ -15,7 +15,7 @@ gds = "$results/6_final.gds"
 # modes, each with its own constraints
 [[mode]]
 name = "func"
-sdc = ["constraints/htm_home/func.sdc"]
+sdc = ["constraints/htm_home/func.sdc", "constraints/htm_home/func_bank_scan.sdc"]
 
 [[mode]]
 name = "shift"
