@@ -8,5 +8,7 @@
 # exception the head flops' wires from the west edge to the banks (about 550 um) would be timed
 # at the functional clock. Proof: 'make check-scan-in', on both layouts, with a bad input that it
 # fails on ('make check-scan-in-fault'). The shift mode times these paths at its 10 ns clock,
-# setup and hold, and the hold check stays here.
-set_false_path -setup -to [get_pins u_bank*/scan_in*]
+# setup and hold, and the hold check stays here. The exception names the pins with -through,
+# so that it holds both where the banks are timing views (their scan_in pins are endpoints)
+# and in flat timing (hierarchical pins, with the paths going on to the flops' SI pins).
+set_false_path -setup -through [get_pins u_bank*/scan_in*]
