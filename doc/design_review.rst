@@ -166,7 +166,8 @@ is tested, not that every variant of it is.
        pad, was 2.258% VDD and 2.171% VSS on run top 17, over the share. With
        2.0 um M8 and M9 straps (run top 20) the floorplan estimate at the
        banks' sign-off power fell from 1.69% to 1.46% on VDD and from 1.95%
-       to 1.75% on VSS; its sign-off IR waits for its routed layout.
+       to 1.75% on VSS. Routed with them (run top 21), the top's sign-off IR
+       is 1.63% VDD and 1.88% VSS, within the 2.0% share.
    * - S1
      - Slot 4 waits here on a younger overflowed holder, slot 9, while slot 9
        waits on slot 4 in another slice. Marks are local to one slice, so

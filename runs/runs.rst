@@ -504,14 +504,14 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_20_head_flops`
    * - top 21
      - as top 20 (commit 581f82c), bank views of run bank 9
-     - run top 20's tree database; long wires (150 um), setup (20 ps) and hold (30 ps) repaired on the placement's estimate before global route, repeaters moved onto rows before legalization (commit 2e4da89); global route; two rounds of repair on snapshots of the global routes' parasitics (commit fe9211c, ``make grt-resume-home``); detailed route (0 violations after 7 passes, 3 h 48 min); Vt-swap ECO (1,262 swaps); finishing and sign-off not ended when this row was written
+     - run top 20's tree database; long wires (150 um), setup (20 ps) and hold (30 ps) repaired on the placement's estimate before global route, repeaters moved onto rows before legalization (commit 2e4da89); global route; two rounds of repair on snapshots of the global routes' parasitics (commit fe9211c, ``make grt-resume-home``); detailed route (0 violations after 7 passes, 3 h 48 min); Vt-swap ECO (1,262 swaps); finishing (GDS merged by hand, see the record); ``signoff`` 1.6d in parts: setup -214.0 at SS (-22.7 with the functional exception to the banks' ``scan_in``), hold -10.0 at FF, 578 slew misses, IR 1.63% VDD and 1.88% VSS, macros failed (passes after commit 2d98ee4's ECO stage)
      - -4.8 before global route; -444.3 on the global routes before repair, -178.5 after; -141.3 routed and extracted (flow's constraints), -22.7 after the Vt-swap ECO
      - -5.1 before global route; -44,076 on the global routes before repair; -31,602 routed and extracted, -45.2 after the ECO
      - +28.6 FF before global route (391 hold buffers); -50.5 on the global routes before repair, +1.2 after; -6.4 routed and extracted, -10.0 after the ECO
      - 0 (1,717,786 um, 68 min); 464 pins over the slew limit after repair, 1,224 routed and extracted
-     - 0 after detailed route
+     - 0 after detailed route; sign-off's DRC not run
      - as top 20, with 1,690 long-wire, 35 setup and 391 hold buffers before global route and 645 buffers and 368 hold buffers in the two rounds after it
-     - :doc:`home_21_repair_before_route`
+     - :doc:`home_21_repair_before_route`, :doc:`home_22_signoff`
    * - top 22
      - as top 20 (commit 581f82c), bank views of run bank 9
      - run top 20's tree database; the global-route stage of commit 65116a9 (vertical channels' M2 and M3 at a tenth for the global router), its repair rounds ended by ``make grt-resume-home`` at commit 0ebb9d0 after GRT-0013 in the first; not routed in detail

@@ -27,12 +27,12 @@ top 17, on the RTL of commit 545cb63, placed and routed with the scripts of
 commit 6f747e9 and f397b0e and finished with those of commit a516132; its
 sign-off is that of commit 28c2493. The present RTL (commit 581f82c) has been
 placed and given its clock tree in run top 20; run top 21 repaired it before
-and after global route (commits 2e4da89 to fe9211c) and went on to detailed
-routing (0 violations; -141.3 ps setup at SS and -6.4 ps hold at FF on
-its extracted wires with the flow's constraints, against run top 17's
--607.3 ps and -40.3 ps; -22.7 ps and -10.0 ps after its Vt-swap ECO),
-whose finishing and sign-off had not ended when this was written; run top 22 repeated the
-global-route stage with the flow of commit 0ebb9d0. The bench figures are
+and after global route (commits 2e4da89 to fe9211c), routed it in detail (0
+violations) and went through its Vt-swap ECO; its sign-off with `signoff`
+1.6d (in parts, for the machine's memory; record
+[home_22_signoff](runs/home_22_signoff.rst)) gives the top's present
+figures below. Run top 22 repeated the global-route stage with the flow of
+commit 0ebb9d0 and is routed with this record's flow. The bench figures are
 those of the present RTL. Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
@@ -42,14 +42,14 @@ those of the present RTL. Figures that rest on the typical-only SRAM view are es
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
 | top setup at SS after placement | no worse than -56 ps | met: -25.8 ps (TNS -178.9 ps; the request port's age lookup) with the RTL of commit 581f82c, the scan head flops and the final bank views; -384.8 ps in run top 18 | top 20 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
-| top setup / hold | 0 at SS and FF | **not met** at sign-off: setup -588.0 ps at SS, -159.2 ps at FF; hold -40.3 ps at FF, -26.7 ps at TT; flat timing -566.9 ps setup at slow, -40.3 ps hold at fast; present RTL on the repaired global routes: -178.5 ps / +1.2 ps (run top 21), -93.2 ps / +0.5 ps (run top 22) | top 17, `signoff run`, `make flat`; top 21, top 22 (flow's estimate) |
+| top setup / hold | 0 at SS and FF | **not met** at sign-off: setup -22.7 ps at SS (with the functional mode's exception to the banks' `scan_in`, proved by `make check-scan-in`; -214.0 ps without it), hold -10.0 ps at FF on 13 endpoints; flat timing -19.5 ps setup at slow; run top 17 (older RTL): -588.0 ps and -40.3 ps | top 21, `signoff run`, `make flat-setup`; top 17 |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
 | top size | 12,000 planned, 24,000 limit | 35,304 cells at synthesis with the present RTL (34,556 in run top 18, 33,141 in run top 17), **over the plan** (size bar 36,000 met) | top 20 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
 | top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
-| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top **2.258% VDD, 2.171% VSS, not met** (sign-off of run top 17, at `u_bank3`); with 2.0 um M8 and M9 straps the floorplan estimate at the banks' sign-off power is 1.46% VDD and 1.75% VSS (1.69% and 1.95% with the 1.6 um straps of run top 17) | bank 8, top 17, top 20 |
-| SLVT cells | at most 35% | bank 1.2%, top 2.92% (final, after the ECO's slew-driver swaps) | bank 8, top 17, `make check-vt` |
-| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.53% (final) | bank 8, top 17, `make check-gating` |
+| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.63% VDD, 1.88% VSS (sign-off of run top 21, with the 2.0 um M8 and M9 straps; run top 17 with 1.6 um straps: 2.258% and 2.171%) | bank 8, top 21 |
+| SLVT cells | at most 35% | bank 1.18%, top 4.53% (final, after the ECO's swaps) | bank 9, top 21, `make check-vt` |
+| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.17% (final) | bank 9, top 21, `make check-gating` |
 | idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); top 30.3% and 45.1%, **not met** (final top of run top 17 with extracted wires: 13.91 mW of cells at full load, of it 6.31 mW clock; the clock network takes 3.40 of the 4.22 mW at idle) | `make power` |
 | full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 310.47 mW with each bank at its own run's figure | bank 8, top 17, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and final bank netlists, and the final top netlist with the final banks | bench `registers`, `signoff` gatesim (bank 8, top 17) |
@@ -59,7 +59,7 @@ those of the present RTL. Figures that rest on the typical-only SRAM view are es
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks (again at commit 28c2493, and with `--record` at commit 893fd1f with the present RTL: 27 checks, power 37.27 mW); top: **SIGNOFF OPEN**, 24 checks passed (DRC, LVS trace, equivalence, gate-level bench, crossings and levels among them); slack, electrical, clocks, IR and routing fail, each in `signoff/pending` | bank 8, top 17 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks (again at commit 28c2493, and with `--record` at commit 893fd1f with the present RTL: 27 checks, power 37.27 mW); top: **not signed off**; run top 21's sign-off in parts: size, design, structure, placement, crossings, equivalence, parasitics, corners, coverage, bench, grid, power, gate-level bench, RTL and IR pass, macros passes on its database after the ECO stage of commit 2d98ee4; slack, electrical and clocks are open, each in `signoff/pending` (run top 17, older RTL: SIGNOFF OPEN, 24 checks passed, DRC and LVS trace among them) | bank 8, top 21, top 17 |
 
 ## RTL freeze
 
@@ -80,37 +80,34 @@ the top's flow to GDS (run top 17: detailed route with no violation, sign-off
 DRC passing on its windows, LVS trace, equivalence and the gate-level bench on
 the final netlists), and the project's own checks (gating, SLVT, utilization
 and channels, port-register clocks, IR at 1.25 times, four-state and scan
-shift simulation, power ratios, flat timing), each seen to fail on a bad input,
+shift simulation, power ratios, flat timing, the banks' scan_in held in the
+functional mode), each seen to fail on a bad input, the top's IR (1.63% VDD
+and 1.88% VSS at sign-off, run top 21),
 the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
--25.8 ps in run top 20, against -56 ps), and CI within 20 minutes from an
-empty build folder.
+-25.8 ps in run top 20, against -56 ps), and CI from an empty build folder
+(22 minutes beside a detailed route of the top).
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top's timing. Run top 17 signs off at -588.0 ps setup at SS and
-  -40.3 ps hold at FF, with 1,623 pins over the slew limit (up to 1.635 ns)
-  and 38 clock pins over the clock-slew limit at TT. Run top 21 (present RTL)
-  repairs long wires, setup and hold on the placement's estimate before
-  global route (-4.8 ps and +28.6 ps at FF there) and in two rounds on
-  snapshots of the global routes' parasitics after it: -444.3 ps and 1,784
-  slew misses on the global routes before repair, -178.5 ps, +1.2 ps at FF
-  and 464 slew misses after. The misses come from the global router, which
-  takes the crossings between the spine and the north band up the vertical
-  channels on M3 at three to four times their length; with the channels'
-  M2 and M3 cut to a tenth (commit 65116a9) a probe routed them over the
-  banks on M7, in half the time, at -206.0 ps before repair; run top 22's
-  global-route stage with it ends at -93.2 ps, +0.5 ps at FF and 227 slew
-  misses (up to 783 ps), not yet routed in detail. Run top 21, routed
-  without it, extracts at -141.3 ps and -6.4 ps at FF with 1,224 slew
-  misses, and -22.7 ps and -10.0 ps after the Vt-swap ECO (flow's constraints; its sign-off had not run when this was
-  written); record
-  [home_21_repair_before_route](runs/home_21_repair_before_route.rst).
-- The top's IR: 2.258% VDD and 2.171% VSS at `u_bank3` against 2.0% (run
-  top 17). The 2.0 um M8 and M9 straps of run top 20 lower the floorplan
-  estimate by 0.2 points on each rail; no routed top has them yet.
-- Nine top nets have 9 um of wire on M8, above the top routing layer (run top
-  17); commit c8899cf keeps the detailed router within M7 from now on, which
-  no routed top has shown yet.
+- The top's timing (record [home_22_signoff](runs/home_22_signoff.rst)).
+  Run top 21 (present RTL, routed, Vt-swap ECO) signs off at -22.7 ps setup
+  at SS and -10.0 ps hold at FF on 13 endpoints. The hold misses are
+  registers clocked 120 to 160 ps after their launching flops, behind data
+  cells that are all RVT already; the ECO's hold swaps (commit 2d98ee4)
+  took 13 endpoints to 11 on run top 21's extraction. Mending the rest needs
+  delay cells on routed wires or an earlier clock for those registers.
+- The top's slew: 578 pins over 320 ps at SS (up to 1.296 ns) in run top 21,
+  on long nets that the global router takes up the vertical channels on M3.
+  Run top 22 cuts the channels' M2 and M3 to a tenth for the global router
+  (227 misses on its repaired global routes) and is being routed.
+- The top's clocks: port skew 87.7 ps against 55.6 ps on 37 of 790 port
+  registers, and clock-pin slew at TT up to 73.4 ps against 60 ps on 83 pins
+  (run top 21); the late registers sit behind leaf buffers with long wires.
+- Nine top nets had 9 um of wire on M8, above the top routing layer (run top
+  17); commit c8899cf keeps the detailed router within M7, and sign-off's
+  routing check has not run on a later top.
+- Run top 21's sign-off ran in parts and left out DRC, routing, LVS and the
+  mutants; no routed top of the present RTL has a whole sign-off run yet.
 - The scan stitch leaves each bank chain's `scan_out` port bit name on the
   bank-side net; the route stage's hook renames the port nets before
   detailed routing (commit fffdd75). The stitch itself should name them
@@ -144,8 +141,9 @@ Verilog, and rumur for the protocol models (Debian package `rumur`).
 `build/` holds every result and may be a link to a cache folder.
 
 `make ci` runs its steps in groups side by side. From an empty build folder
-and an empty `HOME` (`.ci/run` on a fresh clone of commit 2e4da89) it took
-19 minutes 6 seconds, 17 passed, while the top's global route ran on the
-same machine (17 minutes 50 seconds at commit 1d044ba); with the steps in
+and an empty `HOME` (`.ci/run` on a fresh clone of commit b39a298) it took
+22 minutes 10 seconds, 19 passed, while the top's detailed route ran on
+eight of the machine's cores (19 minutes 6 seconds at commit 2e4da89 beside
+a global route, 17 minutes 50 seconds at commit 1d044ba); with the steps in
 order it had taken 28 minutes 55 seconds (commit 5631f23). The twelve bench runs took 30.0 s of simulation together on
 a lightly loaded machine.
