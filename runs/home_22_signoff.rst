@@ -109,3 +109,26 @@ What each miss was, and what was done:
 - **slew.** 578 pins at SS, from the global router's detours (record
   [home_21_repair_before_route](home_21_repair_before_route.rst)); run top 22
   is the answer in hand.
+
+Own checks on run top 21's final database (with the final bank of run bank
+9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-setup`` (both netlists, each bank's SPEF; the functional
+       mode's two SDC files)
+     - -19.5 ps at slow, TNS -204.8 ps (worst into a bank -16.9 ps,
+       ``column_retiring_q[12]`` to ``u_bank2/retiring_q[12]``; out of a bank
+       +26.9 ps): FAIL. With the exception written with -to, flat timing
+       kept the head flops' paths through the banks' pins (-236.1 ps from
+       ``scan_head_15``), hence -through (commit caca430). Hold was not run.
+   * - ``make sim-scan-home``
+     - 19 chains shift, 4,436 cycles: PASS (24 min 48 s)
+   * - ``make check-gating``, ``check-vt``, ``check-utilization``,
+       ``check-port-clocks``, ``check-scan-in``
+     - PASS: gated flops 97.17%, SLVT 4.53% after the ECO's swaps, channels
+       11.856 to 11.904 um, port registers' mean insertion 284.7 ps at slow;
+       every bank's ``scan_en`` from the port
