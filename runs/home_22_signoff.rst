@@ -132,3 +132,50 @@ Own checks on run top 21's final database (with the final bank of run bank
      - PASS: gated flops 97.17%, SLVT 4.53% after the ECO's swaps, channels
        11.856 to 11.904 um, port registers' mean insertion 284.7 ps at slow;
        every bank's ``scan_en`` from the port
+
+
+Run top 22: detailed route and ECO
+----------------------------------
+
+Run top 22 went on from its repaired global routes (0 overflow, 227 pins over
+the slew limit) with the route, ECO and finishing stages of commit 2d98ee4.
+The figures below were read from the stages' logs while the run was on; the
+build folder that held the run, its logs and its databases was lost with its
+machine before finishing had ended, so none of them can be shown again here
+and sign-off did not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - detailed route (12 passes at most, eight threads)
+     - 4 h 12 min, peak 25.7 GB; **6 violations** left: M6 shorts of three
+       signal nets with the banks' obstructions and supply straps at the
+       edges of ``u_bank4`` (net41646, about x 110.1, y 144.3 um) and
+       ``u_bank5`` (net25119 and net40678, about x 357.3, y 243.7 to
+       244.1 um)
+   * - Vt-swap ECO, extracted wires
+     - before: setup -152.7 ps at slow (TNS -39,165 ps), hold -1.3 ps at
+       fast; 504 drivers of pins over the slew limit to SLVT and 1,132
+       swaps in all; after: setup +10.2 ps (TNS 0) at slow, hold -8.8 ps
+       at fast on 4 endpoints, 3 after the hold step's swap of one cell
+   * - the banks' master (commit 2d98ee4)
+     - applied to the eight banks
+
+The six shorts had stayed through the router's last passes. The script
+``flow/htm_home/route_fix.tcl`` (removes the wires of the nets in the router's
+report and routes them again, keeping every other route) was being probed on
+the routed database when the machine was lost; it has no result, and is not
+part of the flow.
+
+
+Rebuild from an empty build folder (run bank 10, run top 23)
+-------------------------------------------------------------
+
+With the build folder gone, ``make abstract-bank`` rebuilt the bank from an
+empty folder at commit 0d58862 (run bank 10): the Vt-swap ECO reads setup
+-24.6 ps before and +10.7 ps after at slow, hold +9.6 ps at fast, 137 swaps,
+the figures of runs bank 8 and 9. ``make route-home`` then started run top 23
+on the same commit, the first top of the frozen RTL built in one go from
+synthesis with the present flow.

@@ -162,6 +162,16 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not recorded
      - as bank 8
      - :doc:`home_20_head_flops`
+   * - bank 10
+     - as bank 8, built at commit 0d58862
+     - rebuilt from an empty build folder on a new machine: placement to GDS, Vt-swap ECO (137 swaps), views
+     - +10.7 (ECO report)
+     - 0
+     - +9.6 (ECO report, FF)
+     - 0
+     - not recorded
+     - as bank 8
+     - :doc:`home_22_signoff`
    * - top 1 (grid, stand-in bank)
      - not applicable
      - floorplan and IR analysis of the top grid
@@ -514,11 +524,21 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_21_repair_before_route`, :doc:`home_22_signoff`
    * - top 22
      - as top 20 (commit 581f82c), bank views of run bank 9
-     - run top 20's tree database; the global-route stage of commit 65116a9 (vertical channels' M2 and M3 at a tenth for the global router), its repair rounds ended by ``make grt-resume-home`` at commit 0ebb9d0 after GRT-0013 in the first; not routed in detail
+     - run top 20's tree database; the global-route stage of commit 65116a9 (vertical channels' M2 and M3 at a tenth for the global router), its repair rounds ended by ``make grt-resume-home`` at commit 0ebb9d0 after GRT-0013 in the first; detailed route (4 h 12 min, 6 violations, M6 shorts at the edges of two banks); Vt-swap and hold ECO with the banks' master (commit 2d98ee4): +10.2 setup, -8.8 hold; lost with its machine during finishing, no sign-off
      - -4.8 before global route; -206.0 on the global routes before repair, -93.2 after two rounds
      - -23,021 on the global routes before repair
      - +28.6 FF before global route; -59.7 on the global routes before repair, +0.5 after
      - 0 (1,623,880 um, 36 min 39 s); 227 pins over the slew limit after repair
-     - not routed
+     - 6 after detailed route (M6 shorts); sign-off's DRC not run
      - as top 21 before global route; 421 + 41 buffers and 262 hold buffers in the two rounds
      - :doc:`home_21_repair_before_route`
+   * - top 23
+     - as top 20 (commit 581f82c), bank views of run bank 10
+     - the whole top flow from synthesis at commit 0d58862, from an empty build folder; running when this row was written
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`home_22_signoff`

@@ -32,7 +32,11 @@ violations) and went through its Vt-swap ECO; its sign-off with `signoff`
 1.6d (in parts, for the machine's memory; record
 [home_22_signoff](runs/home_22_signoff.rst)) gives the top's present
 figures below. Run top 22 repeated the global-route stage with the flow of
-commit 0ebb9d0 and is routed with this record's flow. The bench figures are
+commit 0ebb9d0 and was routed (6 router shorts) and put through the ECO of
+commit 2d98ee4 (setup +10.2 ps, hold -8.8 ps in the flow's figures), then lost
+with its machine before finishing and sign-off. Run bank 10 rebuilt the bank
+from an empty build folder at commit 0d58862 with the ECO figures of run bank
+8, and run top 23 rebuilds the top from synthesis on it. The bench figures are
 those of the present RTL. Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
@@ -106,6 +110,10 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - Nine top nets had 9 um of wire on M8, above the top routing layer (run top
   17); commit c8899cf keeps the detailed router within M7, and sign-off's
   routing check has not run on a later top.
+- Run top 22's detailed route left 6 shorts on M6 between three signal nets
+  and the banks' obstructions and straps at the edges of `u_bank4` and
+  `u_bank5`. `flow/htm_home/route_fix.tcl`, which routes those nets again, is
+  not in the flow and has no result yet.
 - Run top 21's sign-off ran in parts and left out DRC, routing, LVS and the
   mutants; no routed top of the present RTL has a whole sign-off run yet.
 - The scan stitch leaves each bank chain's `scan_out` port bit name on the
