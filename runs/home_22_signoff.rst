@@ -176,6 +176,8 @@ Rebuild from an empty build folder (run bank 10, run top 23)
 With the build folder gone, ``make abstract-bank`` rebuilt the bank from an
 empty folder at commit 0d58862 (run bank 10): the Vt-swap ECO reads setup
 -24.6 ps before and +10.7 ps after at slow, hold +9.6 ps at fast, 137 swaps,
-the figures of runs bank 8 and 9. ``make route-home`` then started run top 23
+the figures of runs bank 8 and 9. ``signoff run signoff/htm_bank.toml -j 6``
+on it: SIGNOFF PASS, 28 checks passed (setup +10.7 ps, hold +9.6 ps, power
+37.27 mW). ``make route-home`` then started run top 23
 on the same commit, the first top of the frozen RTL built in one go from
 synthesis with the present flow.

@@ -164,7 +164,7 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_20_head_flops`
    * - bank 10
      - as bank 8, built at commit 0d58862
-     - rebuilt from an empty build folder on a new machine: placement to GDS, Vt-swap ECO (137 swaps), views
+     - rebuilt from an empty build folder on a new machine: placement to GDS, Vt-swap ECO (137 swaps), views; ``signoff run``: SIGNOFF PASS, 28 checks
      - +10.7 (ECO report)
      - 0
      - +9.6 (ECO report, FF)
