@@ -113,6 +113,26 @@ abstract-bank: finish-bank
 	done
 	@test -s build/htm_bank/htm_bank.lef && echo "build/htm_bank/htm_bank.lef"
 
+# Early views of the bank from its clock-tree database (placement's wire estimate), in
+# build/htm_bank_early, so that the top's floorplan, placement, tree and global route can run
+# while the bank is routed: 'make grt-home BANK_DIR=build/htm_bank_early'. The early abstract
+# has the routed bank's size and pins, so the top's stamps, which hash only that outline, stay
+# valid when 'make route-home' then reads the routed bank's abstract; detailed route, the ECO
+# and sign-off at the top use the routed bank's obstructions and timing views. The rule does
+# not build the bank's tree itself, so that it can run beside a 'make abstract-bank'.
+.PHONY: abstract-bank-early
+abstract-bank-early:
+	@test -f build/htm_bank/cts.stamp || { echo "the bank's clock tree is not built: run make cts-bank"; exit 1; }
+	@for corner in slow typical fast; do \
+	  $(call orfs,htm_bank) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
+	    ABSTRACT_SOURCE=4_cts ABSTRACT_DIR=build/htm_bank_early \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    RUN_LOG_NAME_STEM=abstract_early_$$corner > /dev/null || exit 1; \
+	  test -s build/htm_bank_early/htm_bank_$$corner.lib || { echo "no early $$corner view"; exit 1; }; \
+	  echo "build/htm_bank_early/htm_bank_$$corner.lib"; \
+	done
+	@test -s build/htm_bank_early/htm_bank.lef && echo "build/htm_bank_early/htm_bank.lef"
+
 # The top reuses the stage rules once its flow settings exist.
 .PHONY: synth-home
 synth-home:
@@ -154,7 +174,7 @@ clean-bank:
 	rm -rf build/htm_bank
 
 clean:
-	rm -rf build/htm_bank build/htm_home build/ci
+	rm -rf build/htm_bank build/htm_bank_early build/htm_home build/ci
 
 # Slack at both corners, worst paths, cell counts and a picture of a saved stage (STAGE=3_place)
 STAGE ?= 3_place

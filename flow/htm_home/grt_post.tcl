@@ -105,12 +105,12 @@ for {set round 1} {$round <= $::env(HOME_GRT_REPAIR_ROUNDS)} {incr round} {
 
   # Setup and hold were repaired before global route on the placement's estimate, with the
   # margins HOME_GRT_SETUP_MARGIN and HOME_GRT_HOLD_MARGIN (flow/htm_home/grt_pre.tcl). Here what
-  # the global routes change is repaired: setup to 0 and hold to 10 ps.
+  # the global routes change is repaired: setup to 0 and hold to HOME_GRT_ROUTE_HOLD_MARGIN.
   # Buffer removal is left out: it merges a buffer's two nets, and the global router stops when
   # one of them was made in this round and has no route yet (GRT-0013 on net50460 in run top
   # 22's first round).
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin $::env(HOME_GRT_ROUTE_HOLD_MARGIN) -verbose
   home_move_onto_rows
   detailed_placement {*}$::env(HOME_DETAIL_PLACEMENT_ARGS)
   check_placement

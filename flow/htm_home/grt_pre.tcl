@@ -13,10 +13,11 @@ set_propagated_clock [all_clocks]
 
 # Flow-only exception, written into the stage's SDC for the later stages: setup to the banks'
 # scan_in pins. The flow times the functional and shift paths together at the functional clock
-# (flow/htm_home/flow.sdc leaves scan_en free). Outside shift, each bank's scan_in is held at 0
-# by the head flop ahead of it (the sign-off's [[inserted]] entry holds u_bank*/scan_in at 0 in
-# the functional mode), and in shift the path runs at the 10 ns shift clock, which the shift
-# mode's sign-off times. On run top 21's first attempt these 550 um paths from the head flops
+# (flow/htm_home/flow.sdc leaves scan_en free). In the functional mode a bank's scan_in can
+# change no register, since the bank's scan flops load it only while scan_en is 1; the
+# functional constraints make the same exception (constraints/htm_home/func_bank_scan.sdc,
+# proven by 'make check-scan-in'). In shift the path runs at the 10 ns shift clock, which the
+# shift mode's sign-off times. On run top 21's first attempt these 550 um paths from the head flops
 # at the west edge were the worst setup endpoints (-253.3 ps before global route) and setup
 # repair spent its passes on them. Their hold check stays, so that shift hold is repaired.
 set_false_path -setup -to [get_pins u_bank*/scan_in*]

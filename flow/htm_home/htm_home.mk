@@ -53,8 +53,11 @@ grt-resume-home:
 # Run top 15's detailed route reached 21 violations at its fifth pass and kept them to its tenth,
 # at one to four minutes a pass, so the router stops after twelve passes instead of 64; what is
 # left is reported by the route stage's DRC report and repaired after it.
+# The top's detailed route took 3 h 48 min to 4 h 12 min on eight threads (runs top 21 and 22)
+# and runs alone, so it has fourteen threads, pinned as the others' eight are.
+HOME_ROUTE_CORES := 14
 route-home: grt-home
-	$(call stage,htm_home,route,build/htm_home/grt.stamp flow/htm_home/route_pre.tcl flow/htm_home/bank_obstructions.tcl build/htm_home/bank_obstructions.lef,DETAILED_ROUTE_END_ITERATION=12 PRE_DETAIL_ROUTE_TCL=flow/htm_home/route_pre.tcl HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
+	$(call stage,htm_home,route,build/htm_home/grt.stamp flow/htm_home/route_pre.tcl flow/htm_home/bank_obstructions.tcl build/htm_home/bank_obstructions.lef,NUM_CORES=$(HOME_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=12 PRE_DETAIL_ROUTE_TCL=flow/htm_home/route_pre.tcl HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(call keep_routed,htm_home))
 
 # The top's ECO adds hold swaps to slower twins (flow/htm_home/eco_hold.tcl) between the setup
 # swaps and their application, and then gives the banks the master of the bank's present

@@ -30,9 +30,14 @@ export ADDITIONAL_GDS = $(BANK_DIR)/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Hold is repaired before global route on the placement's estimate with this margin
-# (flow/htm_home/grt_pre.tcl), and to 10 ps on the global routes: the routed extraction of run
-# top 17 came out 55 ps below the tree's hold slack at FF.
+# (flow/htm_home/grt_pre.tcl): the routed extraction of run top 17 came out 55 ps below the
+# tree's hold slack at FF.
 export HOME_GRT_HOLD_MARGIN = 30
+# Hold on the global routes is repaired with this margin (flow/htm_home/grt_post.tcl). With 10 ps,
+# the routed hold at FF after the ECO was -10.0 ps on 13 endpoints (run top 21) and -8.8 ps on 3
+# (run top 22, after the ECO's hold swaps): the extracted wires and the setup ECO took up to
+# 20 ps from what the global routes showed. 25 ps covers that with 5 ps to spare.
+export HOME_GRT_ROUTE_HOLD_MARGIN = 25
 
 # Setup is repaired before global route on the placement's estimate with this margin, and to 0
 # on the global routes; register clock pins over the clock-slew threshold at the slow corner get
