@@ -534,7 +534,7 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_21_repair_before_route`
    * - top 23
      - as top 20 (commit 581f82c), bank views of run bank 10
-     - the whole top flow from synthesis at commit 0d58862, from an empty build folder; running when this row was written
+     - the whole top flow from synthesis at commit 0d58862, from an empty build folder; passed synthesis, floorplan, placement and the tree, and was lost with its machine in global route
      - not recorded
      - not recorded
      - not recorded

@@ -43,9 +43,10 @@ export HOME_GRT_ROUTE_HOLD_MARGIN = 25
 # on the global routes; register clock pins over the clock-slew threshold at the slow corner get
 # a clock buffer on the global routes (flow/htm_home/grt_post.tcl).
 # The specification's clock-pin limit is 60 ps at the typical corner, which the flow does not
-# load; at the slow corner the threshold is 80 ps.
+# load. At a threshold of 80 ps at the slow corner, run top 21's sign-off found 83 clock pins
+# over 60 ps at TT, up to 73.4 ps; 80 x 60 / 73.4 gives the threshold of 65 ps.
 export HOME_GRT_SETUP_MARGIN = 20
-export HOME_GRT_CLOCK_SLEW = 80
+export HOME_GRT_CLOCK_SLEW = 65
 export HOME_GRT_CLOCK_BUFFER = $(CTS_BUF_LIST)
 
 # Before global route, nets are buffered to at most this length (um) and to this slew margin (%)
