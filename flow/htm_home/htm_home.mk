@@ -23,13 +23,22 @@ floorplan-home: synth-home
 	@awk '/^ *OBS/ { obs = 1 } !obs; /^ *END *$$/ { obs = 0 }' $(BANK_DIR)/htm_bank.lef > build/htm_home/bank_outline.lef
 	@awk '/^ *OBS/ { obs = 1 } /^ *LAYER [A-Z]*VT[NP] ;/ { implant = 1; next } /^ *(LAYER|END)/ { implant = 0 } \
 	  obs && !implant; /^ *END *$$/ { obs = 0 }' $(BANK_DIR)/htm_bank.lef > build/htm_home/bank_obstructions.lef
+	@awk '/timing_type : (min|max)_clock_tree_path;/ { getline; getline; gsub(/[^0-9.]/, ""); sum += $$0; n++ } \
+	  END { if (n != 2) exit 1; printf "%.0f\n", sum / 2 }' $(BANK_DIR)/htm_bank_slow.lib > build/htm_home/bank_insertion.txt \
+	  || { echo "no clock insertion delay in $(BANK_DIR)/htm_bank_slow.lib"; exit 1; }
 	$(call stage,htm_home,floorplan,$(home_floorplan_inputs),do-1_synth do-floorplan,cp flow/htm_home/flow.sdc build/htm_home/1_2_yosys.sdc)
 
 place-home: floorplan-home
 	$(call stage,htm_home,place,$(home_place_inputs),do-place)
 
+# The banks' tree is timed against the bank's insertion delay at SS from its timing view
+# (flow/htm_home/cts_post.tcl), so the tree follows that figure, to the ps, which the floorplan
+# rule writes at every make. A partition's clock-tree view (make abstract-bank-early) can give
+# tens of ps more insertion than its routed one, and a tree balanced to it then misses hold on
+# the final views.
 home_cts_inputs = build/htm_home/place.stamp flow/htm_home/cts.mk flow/htm_home/cts_pre.tcl flow/htm_home/clock_balance.tcl \
-	flow/htm_home/cts_post.tcl flow/htm_home/flow.sdc flow/htm_home/parasitics.tcl constraints/htm_home/func.sdc
+	flow/htm_home/cts_post.tcl flow/htm_home/flow.sdc flow/htm_home/parasitics.tcl constraints/htm_home/func.sdc \
+	build/htm_home/bank_insertion.txt
 home_grt_inputs = build/htm_home/cts.stamp flow/htm_home/route.mk flow/htm_home/parasitics.tcl \
 	flow/htm_home/grt_pre.tcl flow/htm_home/grt_post.tcl flow/htm_home/onto_rows.tcl flow/htm_home/grt_resume.tcl \
 	flow/htm_home/grt_layers.tcl
