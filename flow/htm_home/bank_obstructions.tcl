@@ -1,4 +1,7 @@
-# Bank obstructions brought up to the bank's current abstract, sourced by flow/htm_home/route_pre.tcl
+# Bank obstructions brought up to the bank's current abstract, sourced before global route
+# (flow/htm_home/grt_pre.tcl), so that the global router's guides keep out of them, and again
+# before detailed route (flow/htm_home/route_pre.tcl); an obstruction already in the database is
+# not added twice.
 #
 # The top's database holds the bank master as it was read at the floorplan. An abstract
 # written earlier in the bank's flow has the same size and pins, but the routed bank's
@@ -80,6 +83,12 @@ dict for {layer rects} $wanted {
 # One top obstruction for each missing piece over each bank; the banks stand R0 or MX.
 set height [$master getHeight]
 set count 0
+set existing [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  dict set existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+}
+set already 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $master} {
     continue
@@ -95,11 +104,15 @@ foreach inst [$block getInsts] {
       if {$orient eq "MX"} {
         lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
       }
-      odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
-        [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]
+      set place [list [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] \
+        [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]]
+      if {[dict exists $existing [list $layer {*}$place]]} {
+        incr already
+        continue
+      }
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$place
       incr count
     }
   }
 }
-utl::info FLW 986 "$count obstructions added over the banks where the current abstract obstructs more than the database's master ([dict keys $missing])"
+utl::info FLW 986 "$count obstructions added over the banks where the current abstract obstructs more than the database's master ([dict keys $missing]), $already already in the database"

@@ -8,6 +8,10 @@
 # With a maximum wire length of 150 um the repair took 22 s on that database and added 1,246
 # buffers.
 source flow/htm_home/onto_rows.tcl
+# The routed bank's obstructions, where they reach further than those of the abstract that the
+# floorplan read: run top 22's detailed route left 6 M6 shorts at bank edges, where the global
+# routes had been given over a strip that only the detailed router saw obstructed.
+source flow/htm_home/bank_obstructions.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 

@@ -41,13 +41,13 @@ home_cts_inputs = build/htm_home/place.stamp flow/htm_home/cts.mk flow/htm_home/
 	build/htm_home/bank_insertion.txt
 home_grt_inputs = build/htm_home/cts.stamp flow/htm_home/route.mk flow/htm_home/parasitics.tcl \
 	flow/htm_home/grt_pre.tcl flow/htm_home/grt_post.tcl flow/htm_home/onto_rows.tcl flow/htm_home/grt_resume.tcl \
-	flow/htm_home/grt_layers.tcl
+	flow/htm_home/grt_layers.tcl flow/htm_home/bank_obstructions.tcl build/htm_home/bank_obstructions.lef
 
 cts-home: place-home
 	$(call stage,htm_home,cts,$(home_cts_inputs),do-cts)
 
 grt-home: cts-home
-	$(call stage,htm_home,grt,$(home_grt_inputs),do-5_1_grt)
+	$(call stage,htm_home,grt,$(home_grt_inputs),HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef do-5_1_grt)
 
 # The global-route stage's end again, from the global routes that its hook saved before repair
 # (flow/htm_home/grt_resume.tcl), without routing again; the stage's stamp is then written as
