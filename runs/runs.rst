@@ -172,6 +172,16 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not recorded
      - as bank 8
      - :doc:`home_22_signoff`
+   * - bank 11
+     - as bank 8, built at commit 57cba40
+     - rebuilt from an empty build folder on a new machine: placement to GDS in 1 h 32 min, Vt-swap ECO (137 swaps), views; early views from the tree's database for the top (``make abstract-bank-early``); ``signoff run --record``: SIGNOFF PASS, 27 checks, figures as run bank 8
+     - +10.7 (ECO report and sign-off)
+     - 0
+     - +9.6 (ECO report and sign-off, FF)
+     - 0
+     - sign-off's DRC passes
+     - as bank 8
+     - no record of its own
    * - top 1 (grid, stand-in bank)
      - not applicable
      - floorplan and IR analysis of the top grid
