@@ -150,9 +150,10 @@ Verilog, and rumur for the protocol models (Debian package `rumur`).
 `build/` holds every result and may be a link to a cache folder.
 
 `make ci` runs its steps in groups side by side. From an empty build folder
-and an empty `HOME` (`.ci/run` on a fresh clone of commit b39a298) it took
-22 minutes 10 seconds, 19 passed, while the top's detailed route ran on
-eight of the machine's cores (19 minutes 6 seconds at commit 2e4da89 beside
+and an empty `HOME` (`.ci/run` on a fresh clone of commit 8fb1205) it took
+21 minutes 14 seconds, 19 passed, 0 failed, beside the top's global route and
+the bank's sign-off (22 minutes 10 seconds at commit b39a298 while the top's
+detailed route ran on eight of the machine's cores; 19 minutes 6 seconds at commit 2e4da89 beside
 a global route, 17 minutes 50 seconds at commit 1d044ba); with the steps in
 order it had taken 28 minutes 55 seconds (commit 5631f23). The twelve bench runs took 30.0 s of simulation together on
 a lightly loaded machine.
