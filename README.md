@@ -36,7 +36,12 @@ commit 0ebb9d0 and was routed (6 router shorts) and put through the ECO of
 commit 2d98ee4 (setup +10.2 ps, hold -8.8 ps in the flow's figures), then lost
 with its machine before finishing and sign-off. Run bank 10 rebuilt the bank
 from an empty build folder at commit 0d58862 with the ECO figures of run bank
-8, and run top 23 rebuilds the top from synthesis on it. The bench figures are
+8; run top 23, on it, was lost with its machine in global route. Run bank 11
+rebuilt the bank again from an empty folder on a new machine (commit 57cba40,
+same ECO figures, SIGNOFF PASS with 27 checks and `--record`), and run top 24
+([home_24_route](runs/home_24_route.rst)) rebuilds the top from synthesis,
+placed on the bank's early views and given its tree and routes on run bank
+11's final views. The bench figures are
 those of the present RTL. Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
@@ -110,10 +115,16 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - Nine top nets had 9 um of wire on M8, above the top routing layer (run top
   17); commit c8899cf keeps the detailed router within M7, and sign-off's
   routing check has not run on a later top.
-- Run top 22's detailed route left 6 shorts on M6 between three signal nets
-  and the banks' obstructions and straps at the edges of `u_bank4` and
-  `u_bank5`. `flow/htm_home/route_fix.tcl`, which routes those nets again, is
-  not in the flow and has no result yet.
+- Run top 22's detailed route left 6 shorts on M6 of three signal nets onto
+  the ends of the banks' M6 supply straps, in the 1.08 um strips west and east
+  of the bank abstract's obstructions (read from the bank's LEF, record
+  [home_24_route](runs/home_24_route.rst)). From commit 4bd0377 the route
+  hook keeps the top's wires out of each bank's whole outline on M1 to M6;
+  run top 24 is the first detailed route with it. The global router does not
+  see those obstructions yet, and a comment in `flow/htm_home/grt_pre.tcl`
+  names the south strip as the shorts' place, which is wrong; both change
+  when the global-route stage next reruns. `flow/htm_home/route_fix.tcl`,
+  which routes violating nets again, is not in the flow and has no result.
 - Run top 21's sign-off ran in parts and left out DRC, routing, LVS and the
   mutants; no routed top of the present RTL has a whole sign-off run yet.
 - The scan stitch leaves each bank chain's `scan_out` port bit name on the
