@@ -82,3 +82,39 @@ obstructions already. The comment in ``flow/htm_home/grt_pre.tcl`` that
 gives the south strip as the shorts' place is wrong; it is corrected when the
 global-route stage next reruns, since it is one of that stage's inputs. The
 global router does not see the new obstructions yet.
+
+
+Detailed route
+--------------
+
+``make route-home`` from commit 4bd0377 (``DETAILED_ROUTE_END_ITERATION=12``,
+14 threads), started at the end of global route. The router's count after
+each pass, with its elapsed time:
+
+.. code-block:: text
+
+   pass   violations   elapsed
+   0         857,528   39 min 07 s   (peak 27.8 GB)
+   1          31,854   32 min 15 s
+   2          10,811   17 min 08 s
+   3           3,926   14 min 56 s
+   4           3,398   10 min 43 s
+   5           3,303   10 min 34 s
+   6           3,188    8 min 13 s
+
+   pass 6 by type and layer:
+   Viol/Layer      M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
+   CutSpcTbl        0    0    0    7    0   11    0   26    0  328    0
+   EOL              0    0    1    0    8    0   18    0   11    0    1
+   Metal Spacing   20    0    0    0   18    0   58    0  115    0   73
+   Short          101    3  108    1  127    1  151    3  504   59  729
+   eolKeepOut       6    0    6    0   71    0   73    0  370    0  180
+
+The route does not converge: run top 21 reached 0 after 7 passes and run top
+22 ended at 6. What changed for the detailed router alone is the keep-out of
+commit 4bd0377, which takes the 1.08 um strips west and east of each bank, on
+M1 to M6, from vertical channels 11.9 um wide (about 18% of a channel's width
+on those layers), which the global router counted as free. The
+likely cause is guides through the strips that the detailed router may no
+longer use; the shorts' places (M6 and M7 most) have not been read yet
+against the strips, since the router writes its marker report at its end.

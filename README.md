@@ -120,8 +120,10 @@ Open, each in `signoff/pending` where it is a sign-off item:
   of the bank abstract's obstructions (read from the bank's LEF, record
   [home_24_route](runs/home_24_route.rst)). From commit 4bd0377 the route
   hook keeps the top's wires out of each bank's whole outline on M1 to M6;
-  run top 24 is the first detailed route with it. The global router does not
-  see those obstructions yet, and a comment in `flow/htm_home/grt_pre.tcl`
+  run top 24, the first detailed route with it, does not converge (3,188
+  violations after 7 passes, M6 and M7 shorts most), likely because the
+  global router does not see those obstructions and filled the channels' edge
+  strips that they take, and a comment in `flow/htm_home/grt_pre.tcl`
   names the south strip as the shorts' place, which is wrong; both change
   when the global-route stage next reruns. `flow/htm_home/route_fix.tcl`,
   which routes violating nets again, is not in the flow and has no result.
