@@ -101,6 +101,11 @@ each pass, with its elapsed time:
    4           3,398   10 min 43 s
    5           3,303   10 min 34 s
    6           3,188    8 min 13 s
+   7           3,136    7 min 49 s
+   8           3,033    9 min 18 s
+   9           2,956   10 min 28 s
+   10          2,864   13 min 09 s
+   11          2,698   17 min 47 s
 
    pass 6 by type and layer:
    Viol/Layer      M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
@@ -111,10 +116,35 @@ each pass, with its elapsed time:
    eolKeepOut       6    0    6    0   71    0   73    0  370    0  180
 
 The route does not converge: run top 21 reached 0 after 7 passes and run top
-22 ended at 6. What changed for the detailed router alone is the keep-out of
+22 ended at 6. The router went on past its twelfth pass (index 11) and was
+still running when this record was written; the run stops here, without ECO,
+finishing or sign-off, since its wiring is not worth signing off. What changed for the detailed router alone is the keep-out of
 commit 4bd0377, which takes the 1.08 um strips west and east of each bank, on
 M1 to M6, from vertical channels 11.9 um wide (about 18% of a channel's width
 on those layers), which the global router counted as free. The
 likely cause is guides through the strips that the detailed router may no
-longer use; the shorts' places (M6 and M7 most) have not been read yet
-against the strips, since the router writes its marker report at its end.
+longer use. The router's marker report after pass 5
+(``5_route_drc.rpt-5.rpt``, 3,303 markers), read by place against the banks'
+outlines:
+
+.. code-block:: text
+
+   within 1.2 um of a bank's outline   3,091 (94%)
+     largest groups by edge and what the net meets: east, nets 832; spine (pin) side,
+     nets 696; west, nets 614; west, obstructions 549; east, obstructions 158;
+     spine side, obstructions 92; east, supply nets 87
+     by layer: M7 978, M6 897, V6 367, M5 302, M4 220, M2 145, M3 130
+   over a bank's interior                188 (M6 129, V6 30, M7 29)
+   elsewhere                              24
+
+Most are between the top's own signal nets at the channels' edges, where the
+global routes put more wires than the narrowed channels hold; the rest touch
+the new obstructions.
+
+Change for the next run (commit after this record's figures): the keep-out
+moves into ``flow/htm_home/bank_obstructions.tcl``, which the global-route
+hook sources too, so that the global router sees it, and it covers M6 only,
+where the straps end; M6 runs across the vertical channels, so the strips take
+little of its capacity. The wrong comment in ``grt_pre.tcl`` is replaced.
+Both change the global-route stage's inputs; the next run reruns from global
+route. Neither has been run.

@@ -554,11 +554,11 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_22_signoff`
    * - top 24
      - as top 20 (commit 581f82c), early bank views of run bank 11 to placement, final views from the tree
-     - the whole top flow from synthesis in an empty build folder; floorplan and placement on the bank's early views (commit 57cba40), tree rebuilt on the final views (commit bfb5bc2); global route with hold to 25 ps and clock buffers above 65 ps (commits 57cba40, cb4956b) and the routed bank's obstructions; detailed route on 14 threads with the banks' outlines kept out on M1 to M6 (commit 4bd0377): 3,188 violations after 7 passes, not converging (M6 and M7 shorts most); running when this row was written
+     - the whole top flow from synthesis in an empty build folder; floorplan and placement on the bank's early views (commit 57cba40), tree rebuilt on the final views (commit bfb5bc2); global route with hold to 25 ps and clock buffers above 65 ps (commits 57cba40, cb4956b) and the routed bank's obstructions; detailed route on 14 threads with the banks' outlines kept out on M1 to M6 (commit 4bd0377): 2,698 violations after 12 passes, not converging (94% of pass 5's markers within 1.2 um of a bank's outline, M6 and M7 most); stopped there, no ECO or sign-off
      - -0.5 before global route; -188.8 on the global routes before repair, -165.4 after two rounds
      - -30,231 on the global routes before repair
      - +29.4 FF before global route; -25.8 on the global routes before repair, +22.8 after
      - 0 (1,646,554 um, stage 1 h 22 min)
-     - 3,188 after the 7th pass of detailed route
+     - 2,698 after the 12th pass of detailed route
      - 63,416 cells after the global-route repair
      - :doc:`home_24_route`

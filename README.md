@@ -108,7 +108,8 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - The top's slew: 578 pins over 320 ps at SS (up to 1.296 ns) in run top 21,
   on long nets that the global router takes up the vertical channels on M3.
   Run top 22 cuts the channels' M2 and M3 to a tenth for the global router
-  (227 misses on its repaired global routes) and is being routed.
+  (227 misses on its repaired global routes); no top since run top 21 has
+  reached sign-off.
 - The top's clocks: port skew 87.7 ps against 55.6 ps on 37 of 790 port
   registers, and clock-pin slew at TT up to 73.4 ps against 60 ps on 83 pins
   (run top 21); the late registers sit behind leaf buffers with long wires.
@@ -120,12 +121,12 @@ Open, each in `signoff/pending` where it is a sign-off item:
   of the bank abstract's obstructions (read from the bank's LEF, record
   [home_24_route](runs/home_24_route.rst)). From commit 4bd0377 the route
   hook keeps the top's wires out of each bank's whole outline on M1 to M6;
-  run top 24, the first detailed route with it, does not converge (3,188
-  violations after 7 passes, M6 and M7 shorts most), likely because the
-  global router does not see those obstructions and filled the channels' edge
-  strips that they take, and a comment in `flow/htm_home/grt_pre.tcl`
-  names the south strip as the shorts' place, which is wrong; both change
-  when the global-route stage next reruns. `flow/htm_home/route_fix.tcl`,
+  run top 24, the first detailed route with it, did not converge (2,698
+  violations after 12 passes, 94% of them at the banks' edges), most likely
+  because the global router did not see those obstructions and filled the channels' edge
+  strips that they take. From the commit after its records the keep-out is
+  on M6 only, where the straps end, and the global router sees it; no run
+  has used that yet. `flow/htm_home/route_fix.tcl`,
   which routes violating nets again, is not in the flow and has no result.
 - Run top 21's sign-off ran in parts and left out DRC, routing, LVS and the
   mutants; no routed top of the present RTL has a whole sign-off run yet.
