@@ -116,3 +116,64 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 986 "$count obstructions added over the banks where the current abstract obstructs more than the database's master ([dict keys $missing]), $already already in the database"
+
+# The banks' M6 supply straps run out to 1.08 um from their west and east edges, where the
+# abstract's obstructions end, and the strips outside the obstructions are free to the router.
+# Run top 22's 6 detailed-route violations were M6 shorts of top signal nets onto the ends of
+# those straps (u_bank4's VDD strap at 110.1, 144.3 um and u_bank5's at 357.3, 243.7 um, both
+# inside the banks' outlines). The top's wires keep out of the rest of each bank's outline on
+# M6, before global route and again before detailed route. Run top 24 kept them out on M1 to M6
+# for the detailed router alone: its route did not converge (3,303 markers after the sixth
+# pass, 94% of them within 1.2 um of a bank's outline, mostly between signal nets on M6 and M7
+# at the channels' edges), since the strips took about 18% of the vertical channels' width on
+# those layers from what the global router had filled. M6 runs across the channels, so the
+# strips take little of it.
+set keepout_layers {M6}
+set tech [ord::get_db_tech]
+set master [[ord::get_db] findMaster htm_bank]
+set height [$master getHeight]
+set keepout_count 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $master} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx1 by1 bx2 by2
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    utl::error FLW 993 "[$inst getName] stands $orient; only R0 and MX are handled"
+  }
+  foreach layer $keepout_layers {
+    set left [list [list $bx1 $by1 $bx2 $by2]]
+    set covered {}
+    foreach mbox [$master getObstructions] {
+      if {[[$mbox getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set y1 [$mbox yMin]
+      set y2 [$mbox yMax]
+      if {$orient eq "MX"} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      lappend covered [list [expr {$bx1 + [$mbox xMin]}] [expr {$by1 + $y1}] [expr {$bx1 + [$mbox xMax]}] [expr {$by1 + $y2}]]
+    }
+    foreach obstruction [$block getObstructions] {
+      set obox [$obstruction getBBox]
+      if {[[$obox getTechLayer] getName] eq $layer} {
+        lappend covered [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+      }
+    }
+    foreach rect $covered {
+      set next {}
+      foreach piece $left {
+        lappend next {*}[rect_minus $piece $rect]
+      }
+      set left $next
+    }
+    foreach piece $left {
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece
+      incr keepout_count
+    }
+  }
+}
+utl::info FLW 994 "$keepout_count obstructions added to keep the top's wires out of the banks' outlines on $keepout_layers"

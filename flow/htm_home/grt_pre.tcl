@@ -9,8 +9,8 @@
 # buffers.
 source flow/htm_home/onto_rows.tcl
 # The routed bank's obstructions, where they reach further than those of the abstract that the
-# floorplan read: run top 22's detailed route left 6 M6 shorts at bank edges, where the global
-# routes had been given over a strip that only the detailed router saw obstructed.
+# floorplan read, and the M6 keep-out at the banks' edges (flow/htm_home/bank_obstructions.tcl),
+# so that the global router's guides keep out of what the detailed router may not use.
 source flow/htm_home/bank_obstructions.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
