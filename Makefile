@@ -101,37 +101,38 @@ eco-bank: route-bank
 finish-bank: eco-bank
 	$(call stage,htm_bank,finish,$(call finish_inputs,htm_bank),do-finish do-gds)
 
-# Abstract and timing views for the top, one OpenROAD session a corner
+# Timing views at three corners, one OpenROAD session a corner, and the abstract LEF: $(1) design,
+# $(2) the views' folder, $(3) more flow options, $(4) more Liberty for the typical corner,
+# $(5) the logs' name stem
+define abstract_views
+	@for corner in slow typical fast; do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner $(3) \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(4)' \
+	    RUN_LOG_NAME_STEM=$(5)_$$corner > /dev/null || exit 1; \
+	  test -s $(2)/$(1)_$$corner.lib || { echo "no $$corner view in $(2)"; exit 1; }; \
+	  echo "$(2)/$(1)_$$corner.lib"; \
+	done
+	@test -s $(2)/$(1).lef && echo "$(2)/$(1).lef"
+endef
+
+# Abstract and timing views for the top
 .PHONY: abstract-bank
 abstract-bank: finish-bank
-	@for corner in slow typical fast; do \
-	  $(call orfs,htm_bank) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
-	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    RUN_LOG_NAME_STEM=abstract_$$corner > /dev/null || exit 1; \
-	  test -s build/htm_bank/htm_bank_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
-	  echo "build/htm_bank/htm_bank_$$corner.lib"; \
-	done
-	@test -s build/htm_bank/htm_bank.lef && echo "build/htm_bank/htm_bank.lef"
+	$(call abstract_views,htm_bank,build/htm_bank,,,abstract)
 
 # Early views of the bank from its clock-tree database (placement's wire estimate), in
-# build/htm_bank_early, so that the top's floorplan, placement, tree and global route can run
-# while the bank is routed: 'make grt-home BANK_DIR=build/htm_bank_early'. The early abstract
-# has the routed bank's size and pins, so the top's stamps, which hash only that outline, stay
-# valid when 'make route-home' then reads the routed bank's abstract; detailed route, the ECO
-# and sign-off at the top use the routed bank's obstructions and timing views. The rule does
-# not build the bank's tree itself, so that it can run beside a 'make abstract-bank'.
+# build/htm_bank_early, so that the top's floorplan and placement can run while the bank is
+# routed: 'make place-home BANK_DIR=build/htm_bank_early'. The early abstract has the routed
+# bank's size and pins, so the top's floorplan and placement stamps, which hash only that
+# outline, stay valid when 'make route-home' then reads the routed bank's abstract. The tree
+# stage follows the bank's insertion delay and is rebuilt on the final views where it differs;
+# global and detailed route, the ECO and sign-off at the top use the routed bank's obstructions
+# and timing views. The rule does not build the bank's tree itself, so that it can run beside
+# a 'make abstract-bank'.
 .PHONY: abstract-bank-early
 abstract-bank-early:
 	@test -f build/htm_bank/cts.stamp || { echo "the bank's clock tree is not built: run make cts-bank"; exit 1; }
-	@for corner in slow typical fast; do \
-	  $(call orfs,htm_bank) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
-	    ABSTRACT_SOURCE=4_cts ABSTRACT_DIR=build/htm_bank_early \
-	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    RUN_LOG_NAME_STEM=abstract_early_$$corner > /dev/null || exit 1; \
-	  test -s build/htm_bank_early/htm_bank_$$corner.lib || { echo "no early $$corner view"; exit 1; }; \
-	  echo "build/htm_bank_early/htm_bank_$$corner.lib"; \
-	done
-	@test -s build/htm_bank_early/htm_bank.lef && echo "build/htm_bank_early/htm_bank.lef"
+	$(call abstract_views,htm_bank,build/htm_bank_early,ABSTRACT_SOURCE=4_cts ABSTRACT_DIR=build/htm_bank_early,,abstract_early)
 
 # The top reuses the stage rules once its flow settings exist.
 .PHONY: synth-home

@@ -112,11 +112,4 @@ report-home:
 # The top's own abstract and timing views for hand-off, one OpenROAD session a corner
 .PHONY: abstract-home
 abstract-home: finish-home
-	@for corner in slow typical fast; do \
-	  $(call orfs,htm_home) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner \
-	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(BANK_DIR)/htm_bank_typical.lib' \
-	    RUN_LOG_NAME_STEM=abstract_$$corner > /dev/null || exit 1; \
-	  test -s build/htm_home/htm_home_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
-	  echo "build/htm_home/htm_home_$$corner.lib"; \
-	done
-	@test -s build/htm_home/htm_home.lef && echo "build/htm_home/htm_home.lef"
+	$(call abstract_views,htm_home,build/htm_home,,$(BANK_DIR)/htm_bank_typical.lib,abstract)

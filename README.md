@@ -157,7 +157,7 @@ Verilog, and rumur for the protocol models (Debian package `rumur`).
 | `make signoff` | `make`, then `signoff run` at both levels and every own check |
 | `make place-bank` ... `make eco-bank`, `make finish-bank`, `make abstract-bank` | the bank's stages; each reruns only when the content of its inputs changes |
 | `make synth-home` ... `make finish-home`, `make abstract-home` | the top's stages |
-| `make abstract-bank-early`, then `make grt-home BANK_DIR=build/htm_bank_early` | the bank's views from its clock-tree database, on which the top's floorplan and placement can run while the bank is routed; the top's tree is rebuilt when the bank's final views give another insertion delay, and detailed route, ECO and sign-off use the final views |
+| `make abstract-bank-early`, then `make place-home BANK_DIR=build/htm_bank_early` | the bank's views from its clock-tree database, on which the top's floorplan and placement can run while the bank is routed; `make route-home` then goes on with the final views, rebuilding the top's tree where the bank's insertion delay differs |
 | `make check-*`, `make sim-*`, `make power`, `make flat` | the own checks, each with a `*-fault` target that must see it fail |
 | `make model` | the Murphi protocol models (outside CI, about five minutes) |
 
