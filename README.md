@@ -39,9 +39,12 @@ from an empty build folder at commit 0d58862 with the ECO figures of run bank
 8; run top 23, on it, was lost with its machine in global route. Run bank 11
 rebuilt the bank again from an empty folder on a new machine (commit 57cba40,
 same ECO figures, SIGNOFF PASS with 27 checks and `--record`), and run top 24
-([home_24_route](runs/home_24_route.rst)) rebuilds the top from synthesis,
+([home_24_route](runs/home_24_route.rst)) rebuilt the top from synthesis,
 placed on the bank's early views and given its tree and routes on run bank
-11's final views. The bench figures are
+11's final views; its detailed route did not converge (2,698 violations
+under a keep-out that the global router did not see) and it was stopped
+without ECO or sign-off, so the top's sign-off figures below are still run
+top 21's. The bench figures are
 those of the present RTL. Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
