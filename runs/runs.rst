@@ -562,3 +562,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - 2,698 after the 12th pass of detailed route
      - 63,416 cells after the global-route repair
      - :doc:`home_24_route`
+   * - top 25
+     - as top 24
+     - run top 24's tree database; global route with the M6-only keep-out that the global router sees (commit 07fd8c6), started from ``make route-home`` at commit 3442659 with under 80 minutes of the session left; its global-route stage took 1 h 22 min in run top 24, so it is not expected to end in this session
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - as top 24 before global route
+     - :doc:`home_24_route`
