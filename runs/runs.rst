@@ -564,11 +564,11 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_24_route`
    * - top 25
      - as top 24
-     - run top 24's tree database; global route with the M6-only keep-out that the global router sees (commit 07fd8c6), started from ``make route-home`` at commit 3442659 with under 80 minutes of the session left; its global-route stage took 1 h 22 min in run top 24, so it is not expected to end in this session
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
+     - run top 24's tree database; global route with the M6-only keep-out that the global router sees (commit 07fd8c6), started from ``make route-home`` at commit 3442659 with under 80 minutes of the session left; repair before global route as run top 24 (same figures); global route with the keep-out: 0 overflow; its repair rounds were running at the session's end, and the run dies with it
+     - -0.5 before global route; -231.9 on the global routes before repair
+     - -44,906 on the global routes before repair
+     - +29.4 FF before global route; -24.9 on the global routes before repair
+     - 0 (1,605,895 um)
+     - not routed
      - as top 24 before global route
      - :doc:`home_24_route`
