@@ -55,8 +55,13 @@ export HOME_GRT_CLOCK_BUFFER = $(CTS_BUF_LIST)
 export HOME_GRT_MAX_WIRE_LENGTH = 150
 export HOME_GRT_SLEW_MARGIN = 10
 # Rounds of repair on the global routes, each on a snapshot of their parasitics and ending in an
-# incremental route of what it changed (flow/htm_home/grt_post.tcl)
-export HOME_GRT_REPAIR_ROUNDS = 2
+# incremental route of what it changed (flow/htm_home/grt_post.tcl). Each round's new repeaters
+# are estimated from the placement until its incremental route: on run top 24's repaired global
+# routes the worst path (-165.4 ps, into u_bank4/overflowed[3]) ran through a second-round
+# repeater whose net took 166.6 ps of wire and a 501 ps slew once routed round the banks, and
+# setup TNS fell from -23,194 to -8,980 to -4,689 ps over the two rounds. A third round repairs
+# the second's routes.
+export HOME_GRT_REPAIR_ROUNDS = 3
 
 # The flow's own repair at global route is left out at the top: the setup miss is the RTL's (run top 7),
 # and hold is repaired after the tree.
