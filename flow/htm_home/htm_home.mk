@@ -46,8 +46,10 @@ home_grt_inputs = build/htm_home/cts.stamp flow/htm_home/route.mk flow/htm_home/
 cts-home: place-home
 	$(call stage,htm_home,cts,$(home_cts_inputs),do-cts)
 
+# The stage's flow options, hashed into its stamp by the stage rule and by grt-resume-home alike
+home_grt_steps = HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef do-5_1_grt
 grt-home: cts-home
-	$(call stage,htm_home,grt,$(home_grt_inputs),HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef do-5_1_grt)
+	$(call stage,htm_home,grt,$(home_grt_inputs),$(home_grt_steps))
 
 # The global-route stage's end again, from the global routes that its hook saved before repair
 # (flow/htm_home/grt_resume.tcl), without routing again; the stage's stamp is then written as
@@ -57,7 +59,7 @@ grt-resume-home:
 	@test -f build/htm_home/5_1_grt_unrepaired.odb || { echo "no unrepaired global routes: run make grt-home"; exit 1; }
 	rm -f build/htm_home/grt.stamp
 	$(call orfs,htm_home) run RUN_SCRIPT=flow/htm_home/grt_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_resume
-	@{ echo '$(DONT_USE) $(NUM_CORES) do-5_1_grt'; sha256sum $(home_grt_inputs); } | sha256sum | cut -c1-64 > build/htm_home/grt.stamp
+	@{ echo '$(DONT_USE) $(NUM_CORES) $(home_grt_steps)'; sha256sum $(home_grt_inputs); } | sha256sum | cut -c1-64 > build/htm_home/grt.stamp
 
 # Run top 15's detailed route reached 21 violations at its fifth pass and kept them to its tenth,
 # at one to four minutes a pass, so the router stops after twelve passes instead of 64; what is
