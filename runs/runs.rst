@@ -564,11 +564,11 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_24_route`
    * - top 25
      - as top 24
-     - run top 24's tree database; global route with the M6-only keep-out that the global router sees (commit 07fd8c6), started from ``make route-home`` at commit 3442659 with under 80 minutes of the session left; repair before global route as run top 24 (same figures); global route with the keep-out: 0 overflow; its repair rounds were running at the session's end, and the run dies with it
-     - -0.5 before global route; -231.9 on the global routes before repair
-     - -44,906 on the global routes before repair
-     - +29.4 FF before global route; -24.9 on the global routes before repair
-     - 0 (1,605,895 um)
-     - not routed
-     - as top 24 before global route
-     - :doc:`home_24_route`
+     - run top 24's tree database; global route with the M6-only keep-out that the global router sees (commit 07fd8c6), started from ``make route-home`` at commit 3442659; its repair rounds died with the session and were run again the next session by ``make grt-resume-home`` with three rounds (commit 10d3237); detailed route at commit 40d89ff on 14 threads
+     - -0.5 before global route; -231.9 on the global routes before repair, -84.8 after two rounds, -84.0 after three
+     - -44,906 on the global routes before repair, -4,029 after three rounds
+     - +29.4 FF before global route; -24.9 on the global routes before repair, +24.2 after three rounds
+     - 0 (1,605,895 um); 246 pins over the slew limit after the rounds
+     - detailed route running when this row was written
+     - as top 24 before global route; 275 slew, 70 setup and 186 hold buffers and clock buffers on 16 nets in the three rounds
+     - :doc:`home_25_route`
