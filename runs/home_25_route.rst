@@ -76,3 +76,29 @@ Detailed route
 
 ``make route-home`` at commit 40d89ff (14 threads,
 ``DETAILED_ROUTE_END_ITERATION=12``), started at the end of the resume.
+The router's count after each pass (0 to 5 optimization, then the guide-tile
+and later passes up to the stage's limit):
+
+.. code-block:: text
+
+   41,751 / 9,846 / 8,104 / 566 / 170 / 75 / 46 / 44 / 42 / 41 / 26 / 26 / 5
+   detailed route 2 h 15 min 58 s (peak 27.8 GB), stage 2 h 22 min
+   wire 1,429,080 um (M2 269,059, M3 283,633, M4 284,324, M5 168,961, M6 142,347, M7 280,754; M8 and M9 0)
+   891,439 vias
+
+Run top 24, with the M1 to M6 keep-out for the detailed router alone, had
+857,528 after pass 0 and 2,698 after its last; the M6-only keep-out that the
+global router also sees routes as run top 21 did. Pass 5's 75 markers
+(``5_route_drc.rpt-5.rpt``) were of two kinds: shorts and spacing among the
+top's own nets on M2 to M4 in one crowded spot of the north band at about
+(308 to 312, 287 to 291) um, and M6 wires of the west band that ended inside
+the keep-out strip of ``u_bank4`` (x 109.0 to 109.9 um). The five that remain
+(``5_route_drc.rpt``):
+
+.. code-block:: text
+
+   M2 end-of-line spacing and keep-out (4 markers, one place): nets _00712_ and net27054 at (308.381, 289.242) um
+   M6 spacing to the keep-out obstruction: net32511 at (108.971 to 109.008, 188.736) um, west of u_bank4's edge
+
+The keep-out is an obstruction of the top's own, not a shape of the layout;
+sign-off's DRC judges what the GDS holds.
