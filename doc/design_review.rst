@@ -69,10 +69,12 @@ is tested, not that every variant of it is.
      - bench run ``latency`` with every bank sweeping, partial-load power
        script
      - ``latency`` passes, with lone requests answered in at most 11 cycles. The
-       partial-load power script (``make power``) gives 45.3% of full load
-       at the bank against at most 40% (run bank 8): the root gate stays open
-       in 83.9% of partial-load cycles, and an active sweep, which passes
-       empty rows at one a cycle, holds it in 78.7%; open.
+       partial-load power script (``make power``) gave 45.3% of full load
+       at the bank against at most 40% (run bank 8, earlier RTL): the root
+       gate stayed open in 83.9% of partial-load cycles, and an active sweep,
+       which passes empty rows at one a cycle, held it in 78.7%. On the frozen
+       RTL (final bank of run bank 11, ``make power-bank``) it gives 38.7%,
+       within the limit; the gate's open time was not measured again.
    * - R5
      - A request from a slot that has just started retiring puts its bit back
        behind the sweep. Separately, a writer entry kept writer mode after its

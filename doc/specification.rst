@@ -977,19 +977,16 @@ These remain open.
   10; ``signoff`` design figure), above the planned 24,000 and within the size
   bar of 36,000.
 * At partial load (one port busy in 25% of cycles) the bank's standard cells
-  take 45.3% of their full-load power, against at most 40% (``make
-  power-bank`` on the final banks of runs bank 7 and bank 8 with the activity
-  of the present RTL, record "Power 8: bank wake"; 46.2% with the earlier
-  ``wake``).
-  The root gate is open in 83.9% of the partial-load cycles, and the bank's
-  own ``busy`` holds it in 82.5%, mostly an active sweep (78.7%). The bench's
-  partial run retires a slot about every 56 cycles, and every retire starts a
-  round of 256 rows in every bank, which passes an empty row at one a cycle.
-  ``wake`` alone now opens the gate in 1.4% of the cycles, so no ``wake`` of
-  the top can reach the limit (44.7% with ``wake`` never open beyond
-  ``busy``, an estimate). The limit needs about 12 points less gate time,
-  from a sweep round that passes several empty rows a cycle in the bank, or
-  from a retire that reaches only the banks that took a request of the slot.
+  take 38.7% of their full-load power, within the limit of 40% (``make
+  power-bank`` on the final bank of run bank 11, the frozen RTL, with the
+  activity of that RTL; record "Top 25"). Earlier RTL gave 45.3% on the final
+  banks of runs bank 7 and bank 8 (record "Power 8: bank wake"), where the
+  root gate was open in 83.9% of the partial-load cycles, mostly for an active
+  sweep that passes empty rows at one a cycle. Which of the RTL changes since
+  (the banks' responses and reset landing in registers, the array results
+  landing per bank) moved the figure has not been analysed, and the gate's
+  open time has not been measured again; the ratio is 1.3 points from the
+  limit.
   Idle is 0.4% at the bank. The gated share is 100% of the bank's flops
   behind a gate (97.0% behind an inferred gate) and 97.5% at the top (run
   top 11; ``make check-gating``).

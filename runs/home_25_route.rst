@@ -102,3 +102,24 @@ the keep-out strip of ``u_bank4`` (x 109.0 to 109.9 um). The five that remain
 
 The keep-out is an obstruction of the top's own, not a shape of the layout;
 sign-off's DRC judges what the GDS holds.
+
+
+The bank's power ratios on the frozen RTL
+-----------------------------------------
+
+``make power-bank`` in this session, with the activity of the three bench runs
+rebuilt from the present RTL (commit 581f82c) and run bank 11's final bank
+with its extracted wires (typical corner), over the eight banks:
+
+.. code-block:: text
+
+   level workload: cells 36.989 mW, macros 122.693 mW
+   PASS idle: cells 0.158 mW, 0.4% of full load (limit 15%); macros 6.187 mW
+   PASS partial: cells 14.326 mW, 38.7% of full load (limit 40%); macros 91.785 mW
+   POWER PASS
+
+The figure of 45.3% before came from the final banks of runs bank 7 and bank 8
+with the activity of earlier RTL (record "Power 8: bank wake"). The RTL has
+changed since in the banks' responses and reset (landing in registers) and in
+the array results (landing per bank); which change moved the ratio was not
+analysed.
