@@ -123,3 +123,35 @@ with the activity of earlier RTL (record "Power 8: bank wake"). The RTL has
 changed since in the banks' responses and reset (landing in registers) and in
 the array results (landing per bank); which change moved the ratio was not
 analysed.
+
+
+ECO and finishing
+-----------------
+
+``make finish-home`` at commit 40d89ff (ECO stage of commit 2d98ee4 with the
+banks' master, then fill, final report and GDS merge), 36 minutes:
+
+.. code-block:: text
+
+   routed, extracted: setup WNS -137.1 ps TNS -26802.0 ps at slow, hold WNS 4.3 ps at fast
+   388 drivers of pins over the slew limit take the fastest Vt
+   932 cells swapped to a faster Vt
+   after the ECO, same wires: setup WNS 10.1 ps TNS 0.0 ps at slow, hold WNS 4.3 ps at fast
+   hold step: 0 endpoints under its margin, 0 cells slowed
+   8 banks take the master of build/htm_bank/htm_bank.lef
+
+``make report-home STAGE=6_final`` (the flow's SPEF; its SDC has no
+exception for the banks' ``scan_in``, hence -32.7 ps at slow on that path):
+
+.. code-block:: text
+
+   slow  setup WNS -32.7 ps  TNS -32.7 ps  hold WNS 5.7 ps
+   fast  setup WNS 130.7 ps  TNS 0.0 ps    hold WNS 3.1 ps
+   cells: 24031 logic, 8487 flops, 426 clock gates, 31015 buffers, 8 macros, 254524 taps and fill
+   Vt: RVT 75.2%, LVT 21.9%, SLVT 2.9% of 63959 cells; standard cell area 9473 um2
+   slow  mean register clock arrival 629.0 ps
+
+The layout picture of the final top is ``home_25_final.png`` (this stage's
+report).
+
+.. image:: home_25_final.png
