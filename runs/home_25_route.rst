@@ -155,3 +155,97 @@ The layout picture of the final top is ``home_25_final.png`` (this stage's
 report).
 
 .. image:: home_25_final.png
+
+
+Sign-off
+--------
+
+``signoff run signoff/htm_home.toml -j 9 --record --out
+build/signoff/htm_home.run25`` on run top 25's final database and GDS
+(``signoff`` 1.6d), the first whole sign-off run of a routed top of the
+frozen RTL. Each group as it ended:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, placement, bench, crossings, equiv, coverage, grid,
+         parasitics, corners, macros, gatesim, power, rtl, exceptions, constrained, sdc, lvs, ir
+   N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
+   OPEN  electrical  slew/func/SS: 425 pins over; worst wire33189/A 0.5525 ns (at most 0.32);
+                     TT 261, FF 227; shift mode the same
+   OPEN  slack       setup/func/SS: -0.043737 ns, req0_valid to _60442_/ENA;
+                     11 of 18897 endpoints miss, by 0.05017 ns in all
+                     (35 of 36 items pass: hold at FF in both modes among them)
+   OPEN  clocks      port_skew/func/SS/clk: 0.084636 ns (at most 0.05555),
+                     u_port1.head_data[60]$_DFFE_PP_/CLK at 0.7136, mean 0.629; 53 of 792 port registers over
+                     (TT 0.070903 ns on 62, FF 0.068145 ns on 41)
+                     slew/func/TT: 62.963 ps (at most 60), g_table_path[1].u_table_path.g_entry[4].entry_q[10]$_DFFE_PP_/CLK;
+                     6 of 8487 pins over (shift mode the same)
+   IR                VDD 1.63%, VSS 1.88% (at most 2.0%)
+
+Against run top 21's sign-off (in parts): hold at FF from -10.0 ps on 13
+endpoints to passing; setup at SS from -22.7 ps to -43.7 ps, now on 11
+endpoints of which 10 are within 1.1 ps; slew misses from 578 (up to
+1.296 ns) to 425 (up to 552.5 ps); clock-pin slew at TT from 83 pins up to
+73.4 ps to 6 pins up to 62.96 ps (the tree's clock buffers above 65 ps at
+SS, commit cb4956b); port skew from 87.7 ps on 37 registers to 84.6 ps on 53.
+
+The setup miss: the worst path runs from the input ``req0_valid`` through
+seven cells, all SLVT already, to the enable of the clock gate ``_60442_``,
+whose clock arrives at 467.9 ps, 200 ps before the register that sign-off
+takes as the port budget's reference (``core_late_rst_n_q`` at 667.5 ps, the
+register nearest the mean arrival of 629 ps). The flow's ECO saw +10.1 ps
+because the stage SDC it reads keeps the reference register that the mean
+arrival gave when the SDC was first written (``u_table.g_slot[13].age_q[0]``),
+not the one that the extracted tree gives; so the ECO did not see these 11
+endpoints at all. A Vt swap cannot mend the worst of them; the rest are
+within 1.1 ps.
+
+
+Own checks
+----------
+
+On run top 25's final database, with run bank 11's final bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-setup`` (both netlists, each bank's SPEF; the functional
+       mode's two SDC files)
+     - -12.1 ps at slow, TNS -125.6 ps (worst into a bank -8.9 ps,
+       ``g_dispatch[7].u_dispatch.valid_q[0]`` to
+       ``u_bank7/u_queue.entries[2][68]``; out of a bank +37.3 ps): FAIL
+   * - ``make flat-hold``
+     - -27.5 ps at fast, TNS -797.5 ps, all out of the banks (worst
+       ``u_bank1/u_datapath.rsp_abort[21]`` to
+       ``g_arrival[1].u_arrival.abort_q[21]``; into a bank +51.4 ps): FAIL,
+       first run on a routed top. See the weakness below.
+   * - ``make sim-scan-home``
+     - 19 chains, 4,436 shift cycles: PASS (1,985 s)
+   * - ``make check-gating``, ``check-vt``, ``check-utilization``,
+       ``check-scan-in``, ``check-port-clocks``
+     - PASS: gated flops 97.17%, SLVT 2.92% (bank 1.18%), utilization and
+       the ten channels as before (11.856 to 11.904 um), every bank's
+       ``scan_en`` from the port; the port-clock check reads the bank (mean
+       284.7 ps at slow)
+   * - ``make power-home`` (activity of the frozen RTL, extracted wires,
+       typical corner)
+     - full load 19.301 mW of cells (clock 9.246 mW); idle 5.077 mW,
+       26.3%, and partial 7.989 mW, 41.4%, against 15% and 40%: FAIL
+       (run top 17, older RTL: 30.3% and 45.1%); the clock takes 3.844 of
+       the 5.077 mW at idle
+   * - ``make power-bank``
+     - idle 0.4%, partial 38.7%: PASS (above)
+
+A weakness of the flat check, found by timing the flat-hold path with the
+bank's timing views in OpenROAD on the same database and SPEF: with the views,
+``u_bank1/rsp_abort[21]`` drives 30.9 fF of the top's wire (81.5 ps of slew),
+and the path meets hold by 55.7 ps. In the flat session the net that crosses
+the bank's pin is driven from inside the bank (``u_bank1/output332``), and
+only the bank's part of it (0.5 fF) has parasitics; the top's part is lost
+(the script counts 2,886 such drivers, "parasitics on part of their net").
+Flat timing therefore understates every path out of a bank: its hold misses
+there are not real as measured, and its setup figures there are optimistic.
+The script has to join the two parts of each net that crosses a bank pin
+before its figures out of the banks can stand; not done.
