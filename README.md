@@ -22,29 +22,17 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
 figures are from run bank 8, built by the RTL and scripts of commit 05fffee
 (`runs/signoff.csv` holds its sign-off figures); run bank 9 rebuilt it from an
 empty build folder at commit 581f82c with the same ECO figures, and signs off
-with SIGNOFF PASS and the same figures. The top's routed figures are from run
-top 17, on the RTL of commit 545cb63, placed and routed with the scripts of
-commit 6f747e9 and f397b0e and finished with those of commit a516132; its
-sign-off is that of commit 28c2493. The present RTL (commit 581f82c) has been
-placed and given its clock tree in run top 20; run top 21 repaired it before
-and after global route (commits 2e4da89 to fe9211c), routed it in detail (0
-violations) and went through its Vt-swap ECO; its sign-off with `signoff`
-1.6d (in parts, for the machine's memory; record
-[home_22_signoff](runs/home_22_signoff.rst)) gives the top's present
-figures below. Run top 22 repeated the global-route stage with the flow of
-commit 0ebb9d0 and was routed (6 router shorts) and put through the ECO of
-commit 2d98ee4 (setup +10.2 ps, hold -8.8 ps in the flow's figures), then lost
-with its machine before finishing and sign-off. Run bank 10 rebuilt the bank
-from an empty build folder at commit 0d58862 with the ECO figures of run bank
-8; run top 23, on it, was lost with its machine in global route. Run bank 11
-rebuilt the bank again from an empty folder on a new machine (commit 57cba40,
-same ECO figures, SIGNOFF PASS with 27 checks and `--record`), and run top 24
-([home_24_route](runs/home_24_route.rst)) rebuilt the top from synthesis,
-placed on the bank's early views and given its tree and routes on run bank
-11's final views; its detailed route did not converge (2,698 violations
-under a keep-out that the global router did not see) and it was stopped
-without ECO or sign-off, so the top's sign-off figures below are still run
-top 21's. The bench figures are
+with SIGNOFF PASS and the same figures. The top's figures are from run top 25 ([home_25_route](runs/home_25_route.rst)):
+the frozen RTL (commit 581f82c) placed on the bank's early views and given its
+tree, global routes and repair on run bank 11's final views, routed in detail
+with the flow of commits 07fd8c6 to 40d89ff (5 router markers), put through
+the Vt-swap ECO and finished with the scripts of commit 2d98ee4, and signed
+off with `signoff` 1.6d in one run with `--record` (commit c3004d4's
+checkout; DRC was still running when these figures landed, see the Status).
+Earlier runs are in [runs/](runs/runs.rst): run top 21 was the first routed
+top of this RTL at sign-off (in parts, [home_22_signoff](runs/home_22_signoff.rst));
+run top 24 did not converge in detailed route
+([home_24_route](runs/home_24_route.rst)). The bench figures are
 those of the present RTL. Figures that rest on the typical-only SRAM view are estimates.
 
 | target | requirement | measured | run |
@@ -54,24 +42,24 @@ those of the present RTL. Figures that rest on the typical-only SRAM view are es
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
 | top setup at SS after placement | no worse than -56 ps | met: -25.8 ps (TNS -178.9 ps; the request port's age lookup) with the RTL of commit 581f82c, the scan head flops and the final bank views; -384.8 ps in run top 18 | top 20 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
-| top setup / hold | 0 at SS and FF | **not met** at sign-off: setup -22.7 ps at SS (with the functional mode's exception to the banks' `scan_in`, proved by `make check-scan-in`; -214.0 ps without it), hold -10.0 ps at FF on 13 endpoints; flat timing -19.5 ps setup at slow; run top 17 (older RTL): -588.0 ps and -40.3 ps | top 21, `signoff run`, `make flat-setup`; top 17 |
+| top setup / hold | 0 at SS and FF | hold **met** at FF in both modes; setup **not met**: -43.7 ps at SS on 11 of 18,897 endpoints (50.2 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells; 10 within 1.1 ps), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing -12.1 ps setup at slow and -27.5 ps hold at fast, both understated out of the banks (see Status); run top 21: -22.7 ps and -10.0 ps | top 25, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
 | top size | 12,000 planned, 24,000 limit | 35,304 cells at synthesis with the present RTL (34,556 in run top 18, 33,141 in run top 17), **over the plan** (size bar 36,000 met) | top 20 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
 | top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
-| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.63% VDD, 1.88% VSS (sign-off of run top 21, with the 2.0 um M8 and M9 straps; run top 17 with 1.6 um straps: 2.258% and 2.171%) | bank 8, top 21 |
-| SLVT cells | at most 35% | bank 1.18%, top 4.53% (final, after the ECO's swaps) | bank 9, top 21, `make check-vt` |
-| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.17% (final) | bank 9, top 21, `make check-gating` |
-| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and **45.3%, not met** (final bank of run bank 8, activity of the present RTL); top 30.3% and 45.1%, **not met** (final top of run top 17 with extracted wires: 13.91 mW of cells at full load, of it 6.31 mW clock; the clock network takes 3.40 of the 4.22 mW at idle) | `make power` |
+| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.63% VDD, 1.88% VSS (sign-off of runs top 21 and 25, with the 2.0 um M8 and M9 straps; run top 17 with 1.6 um straps: 2.258% and 2.171%) | bank 8, top 25 |
+| SLVT cells | at most 35% | bank 1.18%, top 2.92% (final, after the ECO's swaps) | bank 9, top 25, `make check-vt` |
+| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.17% (final) | bank 9, top 25, `make check-gating` |
+| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and 38.7%, met (final bank of run bank 11, activity of the frozen RTL; 45.3% with earlier RTL); top 26.3% and 41.4%, **not met** (final top of run top 25 with extracted wires: 19.30 mW of cells at full load, of it 9.25 mW clock; the clock takes 3.84 of the 5.08 mW at idle; run top 17, older RTL: 30.3% and 45.1%) | `make power`, bank 11, top 25 |
 | full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 310.47 mW with each bank at its own run's figure | bank 8, top 17, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and final bank netlists, and the final top netlist with the final banks | bench `registers`, `signoff` gatesim (bank 8, top 17) |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
-| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,068 shift cycles) pass on the final top of run top 17 with the final banks of run bank 8 | `make sim-scan-bank`, `make sim-scan-home` |
+| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 25 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 28 checks (again at commit 28c2493, and with `--record` at commit 893fd1f with the present RTL: 27 checks, power 37.27 mW); top: **not signed off**; run top 21's sign-off in parts: size, design, structure, placement, crossings, equivalence, parasitics, corners, coverage, bench, grid, power, gate-level bench, RTL and IR pass, macros passes on its database after the ECO stage of commit 2d98ee4; slack, electrical and clocks are open, each in `signoff/pending` (run top 17, older RTL: SIGNOFF OPEN, 24 checks passed, DRC and LVS trace among them) | bank 8, top 21, top 17 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 25's one whole run: lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power, RTL, exceptions, constrained, SDC, LVS trace and IR pass; slack, electrical and clocks are open, each in `signoff/pending`; routing, DRC and the last groups had not ended when this row was written | bank 11, top 25 |
 
 ## RTL freeze
 
@@ -87,61 +75,68 @@ levels with `TRACKER_WAYS = 4`, the twelve-run bench with coverage and
 mutants at the bars, the constraints of both levels and modes with the top's
 clock-domain crossings listed, the bank's flow to GDS with its clock tree and
 a Vt-swap timing ECO on the routed database, the bank's sign-off (`signoff
-run`: SIGNOFF PASS, run bank 8), the bank's timing views one corner a session,
-the top's flow to GDS (run top 17: detailed route with no violation, sign-off
-DRC passing on its windows, LVS trace, equivalence and the gate-level bench on
-the final netlists), and the project's own checks (gating, SLVT, utilization
+run`: SIGNOFF PASS, runs bank 8 to 11), the bank's power ratios (idle 0.4%,
+partial 38.7%, run bank 11), the bank's timing views one corner a session,
+the top's flow to GDS from an empty build folder (run top 25: 5 router
+markers after detailed route; hold met at sign-off; LVS trace, equivalence
+and the gate-level bench pass on the final netlists), and the project's own checks (gating, SLVT, utilization
 and channels, port-register clocks, IR at 1.25 times, four-state and scan
 shift simulation, power ratios, flat timing, the banks' scan_in held in the
 functional mode), each seen to fail on a bad input, the top's IR (1.63% VDD
-and 1.88% VSS at sign-off, run top 21),
+and 1.88% VSS at sign-off, runs top 21 and 25),
 the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
 -25.8 ps in run top 20, against -56 ps), and CI from an empty build folder
 (22 minutes beside a detailed route of the top).
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top's timing (record [home_22_signoff](runs/home_22_signoff.rst)).
-  Run top 21 (present RTL, routed, Vt-swap ECO) signs off at -22.7 ps setup
-  at SS and -10.0 ps hold at FF on 13 endpoints. The hold misses are
-  registers clocked 120 to 160 ps after their launching flops, behind data
-  cells that are all RVT already; the ECO's hold swaps (commit 2d98ee4)
-  took 13 endpoints to 11 on run top 21's extraction. Mending the rest needs
-  delay cells on routed wires or an earlier clock for those registers.
-- The top's slew: 578 pins over 320 ps at SS (up to 1.296 ns) in run top 21,
-  on long nets that the global router takes up the vertical channels on M3.
-  Run top 22 cuts the channels' M2 and M3 to a tenth for the global router
-  (227 misses on its repaired global routes); no top since run top 21 has
-  reached sign-off.
-- The top's clocks: port skew 87.7 ps against 55.6 ps on 37 of 790 port
-  registers, and clock-pin slew at TT up to 73.4 ps against 60 ps on 83 pins
-  (run top 21); the late registers sit behind leaf buffers with long wires.
-- Nine top nets had 9 um of wire on M8, above the top routing layer (run top
-  17); commit c8899cf keeps the detailed router within M7, and sign-off's
-  routing check has not run on a later top.
-- Run top 22's detailed route left 6 shorts on M6 of three signal nets onto
-  the ends of the banks' M6 supply straps, in the 1.08 um strips west and east
-  of the bank abstract's obstructions (read from the bank's LEF, record
-  [home_24_route](runs/home_24_route.rst)). From commit 4bd0377 the route
-  hook keeps the top's wires out of each bank's whole outline on M1 to M6;
-  run top 24, the first detailed route with it, did not converge (2,698
-  violations after 12 passes, 94% of them at the banks' edges), most likely
-  because the global router did not see those obstructions and filled the channels' edge
-  strips that they take. From the commit after its records the keep-out is
-  on M6 only, where the straps end, and the global router sees it; no run
-  has used that yet. `flow/htm_home/route_fix.tcl`,
-  which routes violating nets again, is not in the flow and has no result.
-- Run top 21's sign-off ran in parts and left out DRC, routing, LVS and the
-  mutants; no routed top of the present RTL has a whole sign-off run yet.
+- The top's setup (record [home_25_route](runs/home_25_route.rst)): -43.7 ps
+  at SS on 11 endpoints at sign-off of run top 25. The worst runs from the
+  input `req0_valid` through seven SLVT cells to the enable of a clock gate
+  whose clock arrives 200 ps before the port budget's reference register;
+  the other 10 are within 1.1 ps. The flow's ECO saw +10.1 ps, because the
+  stage SDC that it reads keeps the reference register chosen when the SDC
+  was first written, not the one that sign-off takes on the extracted tree;
+  re-reading the constraints in the ECO, and a shorter path or a later gate
+  clock for the worst endpoint, are not done. Hold meets at FF in both modes
+  (run top 21: -10.0 ps on 13 endpoints).
+- The top's slew: 425 pins over 320 ps at SS, up to 552.5 ps (run top 25;
+  run top 21: 578 up to 1.296 ns), on nets that the global router takes
+  round the banks. The repair rounds on the global routes judge the nets they
+  touch on the placement's estimate and buffer none of them (record
+  [home_25_route](runs/home_25_route.rst)); buffering along the global routes
+  themselves is not done.
+- The top's clocks: port skew 84.6 ps against 55.6 ps on 53 of 792 port
+  registers, and clock-pin slew at TT up to 62.96 ps against 60 ps on 6 pins
+  (run top 25; run top 21: 87.7 ps on 37, and 73.4 ps on 83); the late
+  registers sit behind leaf buffers with long wires.
+- Routing and DRC at sign-off: run top 25's detailed route left 5 markers
+  (4 on M2 end-of-line at one place in the north band, 1 M6 spacing to the
+  banks' keep-out west of `u_bank4`), with the M6-only keep-out that the
+  global router also sees (commit 07fd8c6; run top 24's keep-out for the
+  detailed router alone did not converge). Sign-off's routing and DRC groups
+  were still running on run top 25 when these figures landed (DRC on 65 of
+  410 windows after 55 minutes); `signoff/pending` keeps the routing row
+  until they report. `flow/htm_home/route_fix.tcl`, which routes violating
+  nets again, is not in the flow and has no result.
+- Flat timing (`make flat`): -12.1 ps setup at slow and -27.5 ps hold at
+  fast on run top 25. Found by timing the worst flat hold path with the
+  bank's views on the same extraction (+55.7 ps there): where a net crosses a
+  bank's pin and is driven from inside the bank, the flat session keeps only
+  the bank's part of its parasitics (2,886 such drivers), so every path out
+  of a bank is understated, its hold pessimistic and its setup optimistic.
+  The script does not join the two parts yet; its figures out of the banks
+  do not stand.
 - The scan stitch leaves each bank chain's `scan_out` port bit name on the
   bank-side net; the route stage's hook renames the port nets before
   detailed routing (commit fffdd75). The stitch itself should name them
   right, which would move the placement stage's inputs.
-- The bank's partial-load power is 45.3% of full load against 40%: the bank's
-  own sweep holds its root gate open, passing empty rows at one a cycle. The
-  top's, on its final layout, is 30.3% idle and 45.1% partial: its clock
-  network (the tree above the gates, the banks' tree, the balancing buffers
-  and the port's delay chain) takes 3.40 mW of the 4.22 mW at idle.
+- The top's idle and partial-load power: 26.3% and 41.4% of full load on
+  run top 25's final layout, against 15% and 40% (run top 17, older RTL:
+  30.3% and 45.1%); its clock network (the tree above the gates, the banks'
+  tree, the balancing buffers and the port's delay chain) takes 3.84 mW of
+  the 5.08 mW at idle. The bank's are 0.4% and 38.7%, within the limits,
+  1.3 points from the partial limit.
 - The second signature hash is the first with its nibbles swapped, so the
   two signature macros filter no alias apart (specification, known
   weaknesses).
@@ -167,9 +162,10 @@ Verilog, and rumur for the protocol models (Debian package `rumur`).
 `build/` holds every result and may be a link to a cache folder.
 
 `make ci` runs its steps in groups side by side. From an empty build folder
-and an empty `HOME` (`.ci/run` on a fresh clone of commit 8fb1205) it took
-21 minutes 14 seconds, 19 passed, 0 failed, beside the top's global route and
-the bank's sign-off (22 minutes 10 seconds at commit b39a298 while the top's
+and an empty `HOME` (`.ci/run` on a fresh clone of commit 33923b5) it took
+23 minutes 15 seconds, 19 passed, 0 failed, beside the top's sign-off run
+(21 minutes 14 seconds at commit 8fb1205 beside the top's global route and
+the bank's sign-off; 22 minutes 10 seconds at commit b39a298 while the top's
 detailed route ran on eight of the machine's cores; 19 minutes 6 seconds at commit 2e4da89 beside
 a global route, 17 minutes 50 seconds at commit 1d044ba); with the steps in
 order it had taken 28 minutes 55 seconds (commit 5631f23). The twelve bench runs took 30.0 s of simulation together on
