@@ -181,6 +181,10 @@ frozen RTL. Each group as it ended:
                      slew/func/TT: 62.963 ps (at most 60), g_table_path[1].u_table_path.g_entry[4].entry_q[10]$_DFFE_PP_/CLK;
                      6 of 8487 pins over (shift mode the same)
    IR                VDD 1.63%, VSS 1.88% (at most 2.0%)
+   PASS  mutants     2 of 2 (4,228 s)
+   OPEN  routing     5 of 8 items pass (no wire on M8 any more); the router's 5 markers:
+                     Lef58EolKeepOut/M2 3 and Lef58SpacingEndOfLine/M2 1, _00712_ and net27054 at 308.394 289.242 to 289.260 um;
+                     Metal_Spacing/M6 1, net32511 and the keep-out obstruction at 108.989 188.752 um
 
 Against run top 21's sign-off (in parts): hold at FF from -10.0 ps on 13
 endpoints to passing; setup at SS from -22.7 ps to -43.7 ps, now on 11

@@ -59,7 +59,7 @@ those of the present RTL. Figures that rest on the typical-only SRAM view are es
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 25's one whole run: lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power, RTL, exceptions, constrained, SDC, LVS trace and IR pass; slack, electrical and clocks are open, each in `signoff/pending`; routing, DRC and the last groups had not ended when this row was written | bank 11, top 25 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 25's one whole run: lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power, RTL, exceptions, constrained, SDC, LVS trace and IR pass; mutants pass; slack, electrical, clocks and routing (the router's 5 markers) are open, each in `signoff/pending`; DRC had not ended when this row was written | bank 11, top 25 |
 
 ## RTL freeze
 
@@ -114,10 +114,10 @@ Open, each in `signoff/pending` where it is a sign-off item:
   (4 on M2 end-of-line at one place in the north band, 1 M6 spacing to the
   banks' keep-out west of `u_bank4`), with the M6-only keep-out that the
   global router also sees (commit 07fd8c6; run top 24's keep-out for the
-  detailed router alone did not converge). Sign-off's routing and DRC groups
-  were still running on run top 25 when these figures landed (DRC on 65 of
-  410 windows after 55 minutes); `signoff/pending` keeps the routing row
-  until they report. `flow/htm_home/route_fix.tcl`, which routes violating
+  detailed router alone did not converge). Sign-off's routing group reports
+  these 5 and passes the rest (no wire on M8); its DRC group was still
+  running on run top 25 when these figures landed (194 of 410 windows after
+  80 minutes). The mutants group passes. `flow/htm_home/route_fix.tcl`, which routes violating
   nets again, is not in the flow and has no result.
 - Flat timing (`make flat`): -12.1 ps setup at slow and -27.5 ps hold at
   fast on run top 25. Found by timing the worst flat hold path with the
