@@ -162,8 +162,12 @@ Sign-off
 
 ``signoff run signoff/htm_home.toml -j 9 --record --out
 build/signoff/htm_home.run25`` on run top 25's final database and GDS
-(``signoff`` 1.6d), the first whole sign-off run of a routed top of the
-frozen RTL. Each group as it ended:
+(``signoff`` 1.6d, checkout of commit c3004d4), the first whole sign-off run
+of a routed top of the frozen RTL, 6,274 s: **SIGNOFF OPEN htm_home (not
+signed off): 25 passed; open: routing, slack, clocks, electrical**. The
+``--record`` step wrote 17 figures to ``runs/signoff.csv`` (setup -0.043737 ns,
+hold +0.005243 ns, power 315.44 mW, wire 1,429,080 um). Each group as it
+ended:
 
 .. code-block:: text
 
@@ -185,6 +189,10 @@ frozen RTL. Each group as it ended:
    OPEN  routing     5 of 8 items pass (no wire on M8 any more); the router's 5 markers:
                      Lef58EolKeepOut/M2 3 and Lef58SpacingEndOfLine/M2 1, _00712_ and net27054 at 308.394 289.242 to 289.260 um;
                      Metal_Spacing/M6 1, net32511 and the keep-out obstruction at 108.989 188.752 um
+   PASS  drc         3 of 3 (6,274 s): the deck ran on 410 of the die's 2,048 windows; 443,422 markers
+                     lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels, goals
+   N/A   faults, record
 
 Against run top 21's sign-off (in parts): hold at FF from -10.0 ps on 13
 endpoints to passing; setup at SS from -22.7 ps to -43.7 ps, now on 11
@@ -241,6 +249,10 @@ On run top 25's final database, with run bank 11's final bank:
        the 5.077 mW at idle
    * - ``make power-bank``
      - idle 0.4%, partial 38.7%: PASS (above)
+   * - ``make check-ir-scaled HOME_REPORT=build/signoff/htm_home.run25/report.json``
+       (with the bank's own drop added)
+     - VDD 1.904% at full load, 2.380% at 1.25 times; VSS 2.181% and
+       2.726%; at most 3.0%: PASS
 
 A weakness of the flat check, found by timing the flat-hold path with the
 bank's timing views in OpenROAD on the same database and SPEF: with the views,

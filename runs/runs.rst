@@ -564,11 +564,11 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_24_route`
    * - top 25
      - as top 24
-     - run top 24's tree database; global route with the M6-only keep-out that the global router sees (commit 07fd8c6), started from ``make route-home`` at commit 3442659; its repair rounds died with the session and were run again the next session by ``make grt-resume-home`` with three rounds (commit 10d3237); detailed route at commit 40d89ff on 14 threads (2 h 22 min, 5 markers); Vt-swap ECO (932 swaps) and finishing; ``signoff`` 1.6d in one run with ``--record`` (hold met, setup, slew and clocks open; routing and DRC still running when this row was written); own checks
+     - run top 24's tree database; global route with the M6-only keep-out that the global router sees (commit 07fd8c6), started from ``make route-home`` at commit 3442659; its repair rounds died with the session and were run again the next session by ``make grt-resume-home`` with three rounds (commit 10d3237); detailed route at commit 40d89ff on 14 threads (2 h 22 min, 5 markers); Vt-swap ECO (932 swaps) and finishing; ``signoff`` 1.6d in one run with ``--record`` (6,274 s: SIGNOFF OPEN, 25 passed, DRC on 410 windows and mutants among them; routing, slack, clocks and electrical open); own checks
      - -0.5 before global route; -231.9 on the global routes before repair, -84.0 after three rounds; -137.1 routed and extracted, +10.1 after the ECO (flow's constraints); -43.7 at sign-off on 11 endpoints; flat -12.1 (understated out of the banks)
      - -44,906 on the global routes before repair, -4,029 after three rounds; -26,802 routed and extracted; -50.2 at sign-off
      - +29.4 FF before global route; +24.2 after the rounds; +4.3 routed and extracted; met at sign-off (FF, both modes); flat -27.5 (understated out of the banks)
      - 0 (1,605,895 um); 246 pins over the slew limit after the rounds, 425 at sign-off (up to 552.5 ps)
-     - 5 after detailed route (M2 end-of-line at one place, M6 spacing to the keep-out); sign-off's DRC not ended when this row was written
+     - 5 after detailed route (M2 end-of-line at one place, M6 spacing to the keep-out); sign-off's DRC passes on 410 windows
      - 63,959 cells after the ECO; SLVT 2.92%; IR 1.63% VDD, 1.88% VSS; power idle 26.3%, partial 41.4%
      - :doc:`home_25_route`

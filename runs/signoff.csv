@@ -15,20 +15,20 @@ htm_bank,setup_slack_ns,0.010738
 htm_bank,synth_cells,19602
 htm_bank,timed_endpoints,15400
 htm_bank,wire_length_um,219244
-htm_home,bench_requests_per_cycle,1.983
-htm_home,bench_uncontended_latency_cycles,10
-htm_home,bench_workload_window_end_ns,5308.4
-htm_home,bench_workload_window_start_ns,1975.4
-htm_home,cell_area_um2,7683.47
+htm_home,bench_requests_per_cycle,1.985
+htm_home,bench_uncontended_latency_cycles,11
+htm_home,bench_workload_window_end_ns,5309.5
+htm_home,bench_workload_window_start_ns,1976.5
+htm_home,cell_area_um2,9473.19
 htm_home,core_area_um2,198223
 htm_home,die_area_um2,200269
-htm_home,excepted_endpoints,392
-htm_home,exceptions,20
-htm_home,hold_slack_ns,-0.040347
+htm_home,excepted_endpoints,408
+htm_home,exceptions,21
+htm_home,hold_slack_ns,0.005243
 htm_home,max_delays_ns,16.111
 htm_home,period_ns,1.111
-htm_home,power_mw,310.469
-htm_home,setup_slack_ns,-0.588043
-htm_home,synth_cells,33133
-htm_home,timed_endpoints,35178
-htm_home,wire_length_um,1.46076e+06
+htm_home,power_mw,315.44
+htm_home,setup_slack_ns,-0.043737
+htm_home,synth_cells,35296
+htm_home,timed_endpoints,38190
+htm_home,wire_length_um,1.42908e+06

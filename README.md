@@ -28,7 +28,8 @@ tree, global routes and repair on run bank 11's final views, routed in detail
 with the flow of commits 07fd8c6 to 40d89ff (5 router markers), put through
 the Vt-swap ECO and finished with the scripts of commit 2d98ee4, and signed
 off with `signoff` 1.6d in one run with `--record` (commit c3004d4's
-checkout; DRC was still running when these figures landed, see the Status).
+checkout: SIGNOFF OPEN, 25 groups passed, routing, slack, clocks and
+electrical open).
 Earlier runs are in [runs/](runs/runs.rst): run top 21 was the first routed
 top of this RTL at sign-off (in parts, [home_22_signoff](runs/home_22_signoff.rst));
 run top 24 did not converge in detailed route
@@ -51,7 +52,7 @@ those of the present RTL. Figures that rest on the typical-only SRAM view are es
 | SLVT cells | at most 35% | bank 1.18%, top 2.92% (final, after the ECO's swaps) | bank 9, top 25, `make check-vt` |
 | gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.17% (final) | bank 9, top 25, `make check-gating` |
 | idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and 38.7%, met (final bank of run bank 11, activity of the frozen RTL; 45.3% with earlier RTL); top 26.3% and 41.4%, **not met** (final top of run top 25 with extracted wires: 19.30 mW of cells at full load, of it 9.25 mW clock; the clock takes 3.84 of the 5.08 mW at idle; run top 17, older RTL: 30.3% and 45.1%) | `make power`, bank 11, top 25 |
-| full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 310.47 mW with each bank at its own run's figure | bank 8, top 17, `signoff run` |
+| full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 315.44 mW with each bank at its own run's figure | bank 8, top 25, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and final bank netlists, and the final top netlist with the final banks | bench `registers`, `signoff` gatesim (bank 8, top 17) |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
 | scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 25 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
@@ -59,7 +60,7 @@ those of the present RTL. Figures that rest on the typical-only SRAM view are es
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 25's one whole run: lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power, RTL, exceptions, constrained, SDC, LVS trace and IR pass; mutants pass; slack, electrical, clocks and routing (the router's 5 markers) are open, each in `signoff/pending`; DRC had not ended when this row was written | bank 11, top 25 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 25's one whole run: lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power, RTL, exceptions, constrained, SDC, LVS trace and IR pass; DRC (410 windows) and mutants pass: SIGNOFF OPEN, 25 passed; slack, electrical, clocks and routing (the router's 5 markers) are open, each in `signoff/pending` | bank 11, top 25 |
 
 ## RTL freeze
 
@@ -115,9 +116,8 @@ Open, each in `signoff/pending` where it is a sign-off item:
   banks' keep-out west of `u_bank4`), with the M6-only keep-out that the
   global router also sees (commit 07fd8c6; run top 24's keep-out for the
   detailed router alone did not converge). Sign-off's routing group reports
-  these 5 and passes the rest (no wire on M8); its DRC group was still
-  running on run top 25 when these figures landed (194 of 410 windows after
-  80 minutes). The mutants group passes. `flow/htm_home/route_fix.tcl`, which routes violating
+  these 5 and passes the rest (no wire on M8); its DRC group passes on 410
+  of the die's 2,048 windows. The mutants group passes. `flow/htm_home/route_fix.tcl`, which routes violating
   nets again, is not in the flow and has no result.
 - Flat timing (`make flat`): -12.1 ps setup at slow and -27.5 ps hold at
   fast on run top 25. Found by timing the worst flat hold path with the
