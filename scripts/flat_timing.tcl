@@ -3,8 +3,8 @@
 #
 # Environment:
 #   FLAT_CORNER      slow or fast
-#   FLAT_VIEWS       folder with htm_bank.v, htm_bank.spef, htm_home.v and htm_home.spef
-#                    (scripts/flat_views.tcl)
+#   FLAT_VIEWS       folder with htm_bank.v and htm_home.v (scripts/flat_views.tcl) and
+#                    flat.spef (scripts/flat_spef.py)
 #   FLAT_SDC         the top's functional constraints, one or more files read in order
 #   FLAT_CLOCK_TREE  1 when both levels have their clock trees built
 #   FLAT_REPORT      file for the figures and paths
@@ -58,11 +58,10 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == true" *] {
 }
 step linked
 
-# parasitics: the top's own, and the bank's once for each instance
-read_spef $views/htm_home.spef
-foreach bank $banks {
-  read_spef -path [get_full_name $bank] $views/htm_bank.spef
-}
+# parasitics of both levels in one file, with each net across a bank pin as one net
+# (scripts/flat_spef.py): read apart, the top's and the bank's part of such a net are keyed by
+# the same top-level net, and only the part read last was timed (run top 25)
+read_spef $views/flat.spef
 step "parasitics read"
 
 set clock_tree_built $::env(FLAT_CLOCK_TREE)
@@ -80,7 +79,7 @@ foreach clock [all_clocks] {
 
 # The constraints set port loads after the parasitics were read, and the timer takes such a
 # load only when the top's parasitics are read again.
-read_spef $views/htm_home.spef
+read_spef $views/flat.spef
 step "constraints read"
 
 # every loaded net must carry parasitics
@@ -106,10 +105,13 @@ if {![regexp {Found (\d+) unannotated drivers\.\n((?: \S+\n)*)} $annotation -> c
     fail "$missing loaded drivers other than tie cells have no parasitics"
   }
 }
-# A net across a bank pin has a piece in each level's SPEF. OpenSTA joins the pieces for delay
-# calculation, but its annotation report lists the driver as partly annotated.
-if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  note "$partial drivers have parasitics on part of their net (nets across a bank pin among them)"
+# Every net is whole in the flat SPEF, so a driver with parasitics on part of its net is a fault.
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "report_parasitic_annotation gave no count of partially annotated drivers"
+} elseif {$partial > 0} {
+  fail "$partial drivers have parasitics on part of their net"
+} else {
+  note "0 drivers have parasitics on part of their net"
 }
 step "annotation checked"
 
