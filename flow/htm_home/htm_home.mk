@@ -78,7 +78,8 @@ home_eco_inputs = $(call eco_inputs,htm_home) flow/htm_home/eco_hold.tcl flow/ht
 home_eco_after = $(call orfs,htm_home) run RUN_SCRIPT=flow/htm_home/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold && \
 	$(call eco_apply,htm_home) && \
 	$(call orfs,htm_home) run RUN_SCRIPT=flow/htm_home/bank_master.tcl HOME_BANK_LEF=$(BANK_DIR)/htm_bank.lef \
-	  RUN_LOG_NAME_STEM=5_6_bank_master
+	  RUN_LOG_NAME_STEM=5_6_bank_master && \
+	cp build/htm_home/5_route.odb build/htm_home/5_6_eco.odb && cp build/htm_home/5_route.sdc build/htm_home/5_6_eco.sdc
 eco-home: route-home
 	$(call stage,htm_home,eco,$(home_eco_inputs),$(call eco_run,htm_home),,$(home_eco_after))
 
@@ -89,8 +90,23 @@ home_lefs_aside = mkdir -p build/htm_home/objects/aside && \
 	mv build/htm_home/bank_outline.lef build/htm_home/bank_obstructions.lef build/htm_home/objects/aside/ && \
 	trap 'mv build/htm_home/objects/aside/*.lef build/htm_home/' EXIT
 
-finish-home: eco-home
-	$(call stage,htm_home,finish,build/htm_home/eco.stamp $(BANK_DIR)/6_final.gds,do-finish do-gds,$(home_lefs_aside))
+# Routing ECO on the ECO stage's database (flow/htm_home/eco_route.tcl), which it keeps as
+# 5_6_eco.odb: repeaters on nets over the slew limit on the extracted wires, setup and hold
+# repair against the constraints read again, and the router's markers; the changed nets are
+# routed again. Run top 25's sign-off found 425 pins over 320 ps at SS; a target of 300 ps on
+# the flow's extraction leaves room for the difference between the two.
+home_eco_route_inputs = build/htm_home/eco.stamp flow/htm_home/eco_route.tcl flow/htm_home/onto_rows.tcl \
+	flow/htm_home/grt_layers.tcl flow/htm_home/clock_slew.tcl flow/htm_home/flow.sdc constraints/htm_home/func.sdc \
+	build/htm_home/reports/5_route_drc.rpt
+home_eco_route_run = NUM_CORES=$(HOME_ROUTE_CORES) run RUN_SCRIPT=flow/htm_home/eco_route.tcl ECO_SLEW_TARGET=300 \
+	ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_L ECO_CLOCK_SLEW=62 ECO_ROUTE_SETUP_MARGIN=5 ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_END_ITERATION=12 \
+	RUN_LOG_NAME_STEM=5_7_eco_route
+.PHONY: eco-route-home
+eco-route-home: eco-home
+	$(call stage,htm_home,eco_route,$(home_eco_route_inputs),$(home_eco_route_run))
+
+finish-home: eco-route-home
+	$(call stage,htm_home,finish,build/htm_home/eco_route.stamp $(BANK_DIR)/6_final.gds,do-finish do-gds,$(home_lefs_aside))
 
 # Static IR drop of the top grid on the floorplan, bumps to bank pins; fails above 2.0%
 ir-floorplan-home: floorplan-home
