@@ -114,8 +114,69 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 utl::info FLW 943 "[dict size $far] nets with $misses pins over $::env(ECO_SLEW_TARGET) ps at slow on the extracted wires"
 
+# Where a repeater may stand: on the rows, outside the banks with a halo of 3 um and outside the
+# hard blockages over the channels. Run top 26's first ECO put each repeater at the middle of its
+# net and moved the 518 that fell over a bank or a channel onto the nearest row: those far from
+# the net's path made it longer, and sign-off's estimate after finishing read inputs of such
+# repeaters at up to 1.16 ns, with setup at -136.5 ps. A repeater now takes the point nearest the
+# middle, on the straight line from driver to far pins (a quarter to three quarters of the way)
+# or at the middle of either L-shaped route between them, that lies on the rows; a net with no
+# such point is left as it is.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] / double($dbu) - 3}] [expr {[$box yMin] / double($dbu) - 3}] \
+      [expr {[$box xMax] / double($dbu) + 3}] [expr {[$box yMax] / double($dbu) + 3}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend keepouts [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+proc on_rows {x y} {
+  lassign $::core_box x0 y0 x1 y1
+  if {$x < $x0 + 2 || $x > $x1 - 2 || $y < $y0 + 2 || $y > $y1 - 2} {
+    return 0
+  }
+  foreach keepout $::keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc repeater_point {dx dy lx ly} {
+  set half [expr {(abs($lx - $dx) + abs($ly - $dy)) / 2.0}]
+  # the middle of each L-shaped route, first along x and first along y
+  set lx_first [expr {abs($lx - $dx) >= $half ? [list [expr {$dx + ($lx > $dx ? $half : -$half)}] $dy] \
+    : [list $lx [expr {$dy + ($ly > $dy ? 1 : -1) * ($half - abs($lx - $dx))}]]}]
+  set ly_first [expr {abs($ly - $dy) >= $half ? [list $dx [expr {$dy + ($ly > $dy ? $half : -$half)}]] \
+    : [list [expr {$dx + ($lx > $dx ? 1 : -1) * ($half - abs($ly - $dy))}] $ly]}]
+  set candidates [list [list [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]] $lx_first $ly_first]
+  foreach offset {0.05 0.1 0.15 0.2 0.25} {
+    foreach t [list [expr {0.5 - $offset}] [expr {0.5 + $offset}]] {
+      lappend candidates [list [expr {$dx + $t * ($lx - $dx)}] [expr {$dy + $t * ($ly - $dy)}]]
+    }
+  }
+  foreach point $candidates {
+    if {[on_rows {*}$point]} {
+      return $point
+    }
+  }
+  return ""
+}
+
 set index 0
 set skipped 0
+set off_rows 0
 foreach net_name [dict keys $far] {
   set net [get_nets $net_name]
   if {[sta::sta_to_db_net $net] eq "NULL" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
@@ -140,13 +201,16 @@ foreach net_name [dict keys $far] {
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
   }
-  set x [expr {($dx + $sx / [llength $loads]) / 2.0}]
-  set y [expr {($dy + $sy / [llength $loads]) / 2.0}]
+  set point [repeater_point $dx $dy [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+  if {$point eq ""} {
+    incr off_rows
+    continue
+  }
   insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net_name -load_pins [get_pins $loads] \
-    -location [list $x $y] -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+    -location $point -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
   incr index
 }
-utl::info FLW 945 "$index repeaters half way to the far pins, $skipped nets left as they are"
+utl::info FLW 945 "$index repeaters half way to the far pins, $skipped nets left as they are, $off_rows with no point on the rows near their middle"
 report_slack "after the repeaters, new wires estimated"
 
 # Clock pins: the specification's limit of 60 ps holds at the typical corner, which the flow

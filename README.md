@@ -117,16 +117,19 @@ Open, each in `signoff/pending` where it is a sign-off item:
   global router also sees (commit 07fd8c6; run top 24's keep-out for the
   detailed router alone did not converge). Sign-off's routing group reports
   these 5 and passes the rest (no wire on M8); its DRC group passes on 410
-  of the die's 2,048 windows. The mutants group passes. `flow/htm_home/route_fix.tcl`, which routes violating
-  nets again, is not in the flow and has no result.
-- Flat timing (`make flat`): -12.1 ps setup at slow and -27.5 ps hold at
-  fast on run top 25. Found by timing the worst flat hold path with the
-  bank's views on the same extraction (+55.7 ps there): where a net crosses a
-  bank's pin and is driven from inside the bank, the flat session keeps only
-  the bank's part of its parasitics (2,886 such drivers), so every path out
-  of a bank is understated, its hold pessimistic and its setup optimistic.
-  The script does not join the two parts yet; its figures out of the banks
-  do not stand.
+  of the die's 2,048 windows. The mutants group passes.
+- Flat timing (`make flat`): the check now reads both levels' parasitics as
+  one SPEF in which each net across a bank pin is one net
+  (`scripts/flat_spef.py`, 3,360 bank pins; `make flat-spef-fault` fails on
+  the top's SPEF alone with 2,886 partly annotated drivers). Read apart, as
+  before, the timer kept only the part read last of such a net. On run top
+  25's views: hold at fast +5.2 ps, as sign-off; setup at slow -75.3 ps
+  (TNS -10.9 ns), all on paths into the banks: on the worst, from
+  `g_dispatch[7].u_dispatch.valid_q[0]` into `u_bank7/in_older[29]`, the
+  top's BUFx3 drives 37.8 fF and the bank pin sees a 406.9 ps slew, where
+  the bank's timing view gives the same path +12.8 ps. The bank's views are
+  optimistic at such input slews; the flat figure is the project's check and
+  fails (figures of run top 26 under Targets).
 - The scan stitch leaves each bank chain's `scan_out` port bit name on the
   bank-side net; the route stage's hook renames the port nets before
   detailed routing (commit fffdd75). The stitch itself should name them
