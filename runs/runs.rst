@@ -572,3 +572,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - 5 after detailed route (M2 end-of-line at one place, M6 spacing to the keep-out); sign-off's DRC passes on 410 windows
      - 63,959 cells after the ECO; SLVT 2.92%; IR 1.63% VDD, 1.88% VSS; power idle 26.3%, partial 41.4%
      - :doc:`home_25_route`
+   * - top 26
+     - as top 24
+     - run top 25's Vt-swap ECO database; routing ECO (``make eco-route-home``): first version (26a) with mid-net repeaters moved onto far rows, not signed off; second at commit 9b895e3's stage: 133 repeaters, 3 clock nets buffered, setup and hold repair, 334 nets routed again in 53 min on 14 threads; finishing; ``signoff`` 1.6d in one run with ``--record`` (SIGNOFF OPEN, 25 passed; routing, slack, clocks and electrical open); own checks
+     - -46.9 with the constraints read again on run top 25's wires; +5.7 estimated after repair; -41.4 at finishing; -41.7 at sign-off (SS, 6 endpoints)
+     - -121.6 before repair; -56.5 at finishing; -58.1 at sign-off
+     - +5.2 before repair; met at sign-off (+6.0 FF, both modes)
+     - 0; 264 pins over the slew limit at SS at sign-off (run top 25: 425)
+     - 1 after the routing ECO (M6 spacing to the banks' keep-out)
+     - SLVT 2.93%; IR 1.63% VDD, 1.88% VSS; flat setup -75.6 ps, hold +6.0 ps
+     - :doc:`home_26_eco_route`

@@ -169,8 +169,12 @@ def main():
             if name in bank_port_names:
                 top_net = bank_pin_nets.get((instance, name))
                 if top_net is None:
-                    # a bank port left open at the top: a node of the bank's own net
-                    return junction(instance, name, f'{instance}/{net_name}')
+                    # a bank port left open at the top: a node of the port's own net in the bank,
+                    # which a coupling capacitor of another net may name first
+                    own = net_name
+                    if name in bank_net_of_port:
+                        own = resolve(bank_nets[bank_net_of_port[name]]['name'], bank_names)[0]
+                    return junction(instance, name, f'{instance}/{own}')
                 return junction(instance, name, resolve(top_net, top_names)[0])
             raise SystemExit(f'{bank_path}: node {token} is neither a pin nor a port')
         return f'{instance}/{name}:{suffix}'

@@ -22,14 +22,14 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
 figures are from run bank 8, built by the RTL and scripts of commit 05fffee
 (`runs/signoff.csv` holds its sign-off figures); run bank 9 rebuilt it from an
 empty build folder at commit 581f82c with the same ECO figures, and signs off
-with SIGNOFF PASS and the same figures. The top's figures are from run top 25 ([home_25_route](runs/home_25_route.rst)):
-the frozen RTL (commit 581f82c) placed on the bank's early views and given its
-tree, global routes and repair on run bank 11's final views, routed in detail
-with the flow of commits 07fd8c6 to 40d89ff (5 router markers), put through
-the Vt-swap ECO and finished with the scripts of commit 2d98ee4, and signed
-off with `signoff` 1.6d in one run with `--record` (commit c3004d4's
-checkout: SIGNOFF OPEN, 25 groups passed, routing, slack, clocks and
-electrical open).
+with SIGNOFF PASS and the same figures. The top's figures are from run top 26 ([home_26_eco_route](runs/home_26_eco_route.rst)):
+run top 25's routed top of the frozen RTL (commit 581f82c; global routes,
+detailed route and Vt-swap ECO as in [home_25_route](runs/home_25_route.rst))
+put through the routing ECO of commit 9b895e3 (`make eco-route-home`) and
+finished, and signed off with `signoff` 1.6d in one run with `--record`
+(SIGNOFF OPEN, 25 groups passed, routing, slack, clocks and electrical
+open; `runs/signoff.csv`), with the own checks of commit 9b895e3 and the
+flat check's SPEF join as fixed after it.
 Earlier runs are in [runs/](runs/runs.rst): run top 21 was the first routed
 top of this RTL at sign-off (in parts, [home_22_signoff](runs/home_22_signoff.rst));
 run top 24 did not converge in detailed route
@@ -43,24 +43,24 @@ those of the present RTL. Figures that rest on the typical-only SRAM view are es
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
 | top setup at SS after placement | no worse than -56 ps | met: -25.8 ps (TNS -178.9 ps; the request port's age lookup) with the RTL of commit 581f82c, the scan head flops and the final bank views; -384.8 ps in run top 18 | top 20 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
-| top setup / hold | 0 at SS and FF | hold **met** at FF in both modes; setup **not met**: -43.7 ps at SS on 11 of 18,897 endpoints (50.2 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells; 10 within 1.1 ps), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing -12.1 ps setup at slow and -27.5 ps hold at fast, both understated out of the banks (see Status); run top 21: -22.7 ps and -10.0 ps | top 25, `signoff run`, `make flat` |
+| top setup / hold | 0 at SS and FF | hold **met** at FF in both modes (+6.0 ps); setup **not met**: -41.7 ps at SS on 6 of 18,897 endpoints (58.1 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells; 5 within 4.7 ps), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing with joined parasitics -75.6 ps setup at slow (into the banks) and +6.0 ps hold at fast (see Status); run top 25: -43.7 ps and +5.2 ps | top 26, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
 | top size | 12,000 planned, 24,000 limit | 35,304 cells at synthesis with the present RTL (34,556 in run top 18, 33,141 in run top 17), **over the plan** (size bar 36,000 met) | top 20 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
 | top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
-| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.63% VDD, 1.88% VSS (sign-off of runs top 21 and 25, with the 2.0 um M8 and M9 straps; run top 17 with 1.6 um straps: 2.258% and 2.171%) | bank 8, top 25 |
-| SLVT cells | at most 35% | bank 1.18%, top 2.92% (final, after the ECO's swaps) | bank 9, top 25, `make check-vt` |
-| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.17% (final) | bank 9, top 25, `make check-gating` |
-| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and 38.7%, met (final bank of run bank 11, activity of the frozen RTL; 45.3% with earlier RTL); top 26.3% and 41.4%, **not met** (final top of run top 25 with extracted wires: 19.30 mW of cells at full load, of it 9.25 mW clock; the clock takes 3.84 of the 5.08 mW at idle; run top 17, older RTL: 30.3% and 45.1%) | `make power`, bank 11, top 25 |
-| full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 315.44 mW with each bank at its own run's figure | bank 8, top 25, `signoff run` |
+| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.63% VDD, 1.88% VSS (sign-off of runs top 21, 25 and 26, with the 2.0 um M8 and M9 straps; run top 17 with 1.6 um straps: 2.258% and 2.171%) | bank 8, top 25 |
+| SLVT cells | at most 35% | bank 1.18%, top 2.93% (final, after the ECOs) | bank 9, top 26, `make check-vt` |
+| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.17% (final) | bank 9, top 26, `make check-gating` |
+| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and 38.7%, met (final bank of run bank 11, activity of the frozen RTL; 45.3% with earlier RTL); top 26.3% and 41.4%, **not met** (final top of run top 26 with extracted wires, as run top 25: 19.33 mW of cells at full load, of it 9.25 mW clock; the clock takes 3.84 of the 5.08 mW at idle; run top 17, older RTL: 30.3% and 45.1%) | `make power`, bank 11, top 25 |
+| full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 315.45 mW with each bank at its own run's figure | bank 8, top 26, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and final bank netlists, and the final top netlist with the final banks | bench `registers`, `signoff` gatesim (bank 8, top 17) |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
-| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 25 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
+| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 26 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 25's one whole run: lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power, RTL, exceptions, constrained, SDC, LVS trace and IR pass; DRC (410 windows) and mutants pass: SIGNOFF OPEN, 25 passed; slack, electrical, clocks and routing (the router's 5 markers) are open, each in `signoff/pending` | bank 11, top 25 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 26's one whole run (5,096 s for its longest group, DRC on 410 windows): lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power (315.45 mW), RTL, exceptions, constrained, SDC, LVS trace, IR (1.63% VDD, 1.88% VSS), DRC and mutants pass: SIGNOFF OPEN, 25 passed; slack, electrical, clocks and routing (1 router marker) are open, each in `signoff/pending` | bank 11, top 26 |
 
 ## RTL freeze
 
@@ -78,8 +78,8 @@ clock-domain crossings listed, the bank's flow to GDS with its clock tree and
 a Vt-swap timing ECO on the routed database, the bank's sign-off (`signoff
 run`: SIGNOFF PASS, runs bank 8 to 11), the bank's power ratios (idle 0.4%,
 partial 38.7%, run bank 11), the bank's timing views one corner a session,
-the top's flow to GDS from an empty build folder (run top 25: 5 router
-markers after detailed route; hold met at sign-off; LVS trace, equivalence
+the top's flow to GDS (run top 23 from an empty build folder; run top 26:
+1 router marker after the routing ECO; hold met at sign-off; LVS trace, equivalence
 and the gate-level bench pass on the final netlists), and the project's own checks (gating, SLVT, utilization
 and channels, port-register clocks, IR at 1.25 times, four-state and scan
 shift simulation, power ratios, flat timing, the banks' scan_in held in the
@@ -91,33 +91,34 @@ the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top's setup (record [home_25_route](runs/home_25_route.rst)): -43.7 ps
-  at SS on 11 endpoints at sign-off of run top 25. The worst runs from the
-  input `req0_valid` through seven SLVT cells to the enable of a clock gate
-  whose clock arrives 200 ps before the port budget's reference register;
-  the other 10 are within 1.1 ps. The flow's ECO saw +10.1 ps, because the
-  stage SDC that it reads keeps the reference register chosen when the SDC
-  was first written, not the one that sign-off takes on the extracted tree;
-  re-reading the constraints in the ECO, and a shorter path or a later gate
-  clock for the worst endpoint, are not done. Hold meets at FF in both modes
-  (run top 21: -10.0 ps on 13 endpoints).
-- The top's slew: 425 pins over 320 ps at SS, up to 552.5 ps (run top 25;
-  run top 21: 578 up to 1.296 ns), on nets that the global router takes
-  round the banks. The repair rounds on the global routes judge the nets they
-  touch on the placement's estimate and buffer none of them (record
-  [home_25_route](runs/home_25_route.rst)); buffering along the global routes
-  themselves is not done.
-- The top's clocks: port skew 84.6 ps against 55.6 ps on 53 of 792 port
-  registers, and clock-pin slew at TT up to 62.96 ps against 60 ps on 6 pins
-  (run top 25; run top 21: 87.7 ps on 37, and 73.4 ps on 83); the late
-  registers sit behind leaf buffers with long wires.
-- Routing and DRC at sign-off: run top 25's detailed route left 5 markers
-  (4 on M2 end-of-line at one place in the north band, 1 M6 spacing to the
-  banks' keep-out west of `u_bank4`), with the M6-only keep-out that the
-  global router also sees (commit 07fd8c6; run top 24's keep-out for the
-  detailed router alone did not converge). Sign-off's routing group reports
-  these 5 and passes the rest (no wire on M8); its DRC group passes on 410
-  of the die's 2,048 windows. The mutants group passes.
+- The top's setup (record [home_26_eco_route](runs/home_26_eco_route.rst)):
+  -41.7 ps at SS on 6 endpoints at sign-off of run top 26 (run top 25:
+  -43.7 ps on 11). The worst runs from the input `req0_valid` through seven
+  SLVT cells to the enable of a clock gate whose clock arrives 200 ps before
+  the port budget's reference register; the other 5 are within 4.7 ps. The
+  routing ECO (`make eco-route-home`) reads the constraints again on the
+  extracted wires and then sees sign-off's slack (-46.9 ps against -43.7 ps
+  on run top 25), but its setup repair judged its moves on the placement's
+  estimate of the nets they changed, about 40 ps faster than their routes.
+  A shorter path or a later gate clock for the worst endpoint is not done.
+  Hold meets at FF in both modes (+6.0 ps).
+- The top's slew: 264 pins over 320 ps at SS, up to 551.5 ps (run top 26;
+  run top 25: 425). The routing ECO put 133 repeaters half way on nets over
+  300 ps; 518 of the 651 such nets run straight across a bank between driver
+  and far pins, with no row near their middle, and are left as they are.
+  Repeaters before the nets cross a bank are not done.
+- The top's clocks: port skew 84.0 ps against 55.6 ps on 70 of 792 port
+  registers at SS (run top 26; run top 25: 84.6 ps on 53). The late ones sit
+  behind clock gates whose trees span long wires (`u_port1`'s select,
+  head_data and entry registers, `u_port0`'s head_data and entry registers,
+  `g_arrival[7]`); a gate clone for each cluster is not done. Clock-pin slew
+  at TT now passes (the routing ECO's clock buffers on 3 leaf nets; run top
+  25: 62.96 ps on 6 pins).
+- Routing at sign-off: run top 26's routing ECO routed the route stage's
+  marker nets again; 1 marker is left, an M6 spacing of `net32511` to the
+  banks' keep-out west of `u_bank4` (run top 25: 5, 4 of them M2
+  end-of-line in the north band). Sign-off's routing group reports it and
+  passes the rest (no wire on M8). Its DRC group passes on 410 of the die's 2,048 windows (run top 26). The mutants group passes.
 - Flat timing (`make flat`): the check now reads both levels' parasitics as
   one SPEF in which each net across a bank pin is one net
   (`scripts/flat_spef.py`, 3,360 bank pins; `make flat-spef-fault` fails on
@@ -128,8 +129,12 @@ Open, each in `signoff/pending` where it is a sign-off item:
   `g_dispatch[7].u_dispatch.valid_q[0]` into `u_bank7/in_older[29]`, the
   top's BUFx3 drives 37.8 fF and the bank pin sees a 406.9 ps slew, where
   the bank's timing view gives the same path +12.8 ps. The bank's views are
-  optimistic at such input slews; the flat figure is the project's check and
-  fails (figures of run top 26 under Targets).
+  optimistic at such input slews. On run top 26: setup -75.6 ps at slow
+  (TNS -5,928 ps), hold +6.0 ps at fast; the check also fails on 24 drivers
+  without parasitics, three in each bank (`output356`, `output367`,
+  `output378`), whose outputs are left open at the top and drive no
+  endpoint: their nets are in the flat SPEF but not annotated, a fault of
+  `scripts/flat_spef.py` that is not found yet.
 - The scan stitch leaves each bank chain's `scan_out` port bit name on the
   bank-side net; the route stage's hook renames the port nets before
   detailed routing (commit fffdd75). The stitch itself should name them
