@@ -19,6 +19,14 @@
 # on the root's balancing chain. Its registers then come later still, and are hung higher with
 # the other late leaves. The new buffers stand at the gate and are legalized by the ECO.
 #
+# With ECO_HANG = 0 nothing is moved and the database is written as it was read. Run top 27, with
+# the moves, was worse at finishing than run top 26 without them: the two BUFx12 stages ahead of
+# _60442_ clocked u_port0's registers 47 ps later, so paths from u_port0.head_data failed setup
+# (flow's report: -49.8 ps, 189 endpoints), and nine leaves hung on clkbuf_0__33636_ loaded it
+# with 67 fF (197 ps of slew and up to 63 ps of wire to the leaves at slow, which the moves had
+# judged without those wires), so the scan-shift path into u_port0.select0_q failed hold by
+# 28.7 ps at fast in the flat check.
+#
 # Reads 5_7_eco_route.odb and .sdc with 5_7_eco_route.spef; writes 5_7_eco_hung.odb and .sdc,
 # which the second routing ECO reads. The moved leaves' new wires are routed by that ECO.
 
@@ -32,11 +40,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 eco_report_clock_spread "first routing ECO, extracted" clk $::env(ECO_PORT_SKEW_TARGET)
-set nets [eco_delay_gate_clocks BUFx12_ASAP7_75t_L 23.5 3]
-eco_report_clock_spread "clock gates given a later clock" clk $::env(ECO_PORT_SKEW_TARGET)
-lappend nets {*}[eco_hang_late_leaves clk $::env(ECO_PORT_SKEW_TARGET) 15]
-set nets [lsort -unique $nets]
-eco_report_clock_spread "late clock leaves hung higher" clk $::env(ECO_PORT_SKEW_TARGET)
+set nets {}
+if {$::env(ECO_HANG)} {
+  set nets [eco_delay_gate_clocks BUFx12_ASAP7_75t_L 23.5 3]
+  eco_report_clock_spread "clock gates given a later clock" clk $::env(ECO_PORT_SKEW_TARGET)
+  lappend nets {*}[eco_hang_late_leaves clk $::env(ECO_PORT_SKEW_TARGET) 15]
+  set nets [lsort -unique $nets]
+  eco_report_clock_spread "late clock leaves hung higher" clk $::env(ECO_PORT_SKEW_TARGET)
+} else {
+  utl::info FLW 776 "ECO_HANG = 0: no clock gate given a later clock, no clock leaf moved"
+}
 set channel [open $::env(RESULTS_DIR)/5_7_eco_hung_nets.txt w]
 puts $channel [join $nets "\n"]
 close $channel

@@ -19,9 +19,15 @@
 #   quarter and three quarters of it; a bank's output with no such point gets its repeater at
 #   the point on the rows nearest its pin, in the channel beside the bank, so that the bank's
 #   output drives only that stub;
+#   (with ECO_BANK_PIN_REPEATERS = 1; run top 27's 115 such repeaters made the bank outputs worse:
+#   from a repeater on the rows of the channel the router ran the net along the channel on M2 and
+#   up a vertical channel on M3, 300 to 350 um for 130, and the flow's finishing report read up
+#   to 913 ps at their far pins, against 551.5 ps for the worst bank output of run top 26; the
+#   stub from the bank's pin to the repeater reached 660 ps);
 # - clock gates whose enable misses setup get BUFx12 stages ahead of their clock pin, and clock
 #   leaf buffers whose registers are clocked more than ECO_PORT_SKEW_TARGET after the mean at slow
-#   are hung higher in their trees, both in a session of their own (flow/htm_home/eco_hang.tcl);
+#   are hung higher in their trees, both in a session of their own (flow/htm_home/eco_hang.tcl,
+#   with ECO_HANG = 1);
 #   the new buffers are legalized and their nets and the moved leaves' nets routed here;
 # - clock leaf nets over ECO_CLOCK_SLEW at slow get clock buffers, as in the first ECO;
 # - setup and hold are repaired on the extracted wires;
@@ -73,7 +79,7 @@ foreach corner $::env(CORNERS) {
 set channel [open $::env(RESULTS_DIR)/5_7_eco_hung_nets.txt]
 set clock_nets [split [string trim [read $channel]] "\n"]
 close $channel
-eco_report_clock_spread "late clock leaves hung higher, their new wires not yet extracted" clk $::env(ECO_PORT_SKEW_TARGET)
+eco_report_clock_spread "after flow/htm_home/eco_hang.tcl (ECO_HANG = $::env(ECO_HANG)), moved leaves' new wires not yet extracted" clk $::env(ECO_PORT_SKEW_TARGET)
 
 # Slew: far pins of each net over the target
 set far [eco_slew_far_pins $::env(ECO_SLEW_TARGET) $::env(REPORTS_DIR)/5_8_eco_route2_slew_before.rpt]
@@ -140,7 +146,7 @@ foreach net_name [dict keys $far] {
     incr at_middle
   } else {
     set driver_cell [get_cells -quiet -of_objects $driver]
-    if {$driver_cell ne "" && [[sta::sta_to_db_inst $driver_cell] getMaster] ne "NULL" \
+    if {$::env(ECO_BANK_PIN_REPEATERS) && $driver_cell ne "" && [[sta::sta_to_db_inst $driver_cell] getMaster] ne "NULL" \
         && [[[sta::sta_to_db_inst $driver_cell] getMaster] isBlock]} {
       # beside the bank's pin: its route leaves the pin over the bank, so the point is the
       # nearest on the rows to the pin, in the channel between the bank rows
@@ -176,6 +182,15 @@ eco_report_clock_spread "after setup repair" clk $::env(ECO_PORT_SKEW_TARGET)
 repair_timing -hold -hold_margin $::env(ECO_ROUTE_HOLD_MARGIN) -verbose
 eco_report_slack "after setup and hold repair, new wires estimated"
 eco_report_clock_spread "after setup and hold repair" clk $::env(ECO_PORT_SKEW_TARGET)
+
+# The resizer judges each net it touches on the placement's estimate; in runs top 26 and 27 its
+# setup figures were 35 to 40 ps better than sign-off's. The first ECO's extraction is read back
+# over the nets it still names (resized and swapped cells keep their nets; new nets stay
+# estimated), for a second figure in the log.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_7_eco_route.spef
+}
+eco_report_slack "after repair, the extraction read back over the nets it names"
 
 if {[info exists ::env(ECO_ROUTE2_DRY_RUN)] && $::env(ECO_ROUTE2_DRY_RUN) == 1} {
   utl::info FLW 769 "ECO_ROUTE2_DRY_RUN: stopped before legalization and routing; nothing written"

@@ -126,12 +126,19 @@ home_eco_route2_inputs = build/htm_home/eco_route.stamp flow/htm_home/eco_route2
 	flow/htm_home/eco_extract.tcl flow/htm_home/eco_hang.tcl flow/htm_home/onto_rows.tcl flow/htm_home/grt_layers.tcl flow/htm_home/clock_slew.tcl \
 	flow/htm_home/flow.sdc constraints/htm_home/func.sdc
 HOME_ECO_PORT_SKEW_TARGET := 40
+# Off since run top 27, whose finishing report and flat checks were worse than run top 26's:
+# repeaters beside the banks' output pins (the router took their nets along the channel and up a
+# vertical channel on M3, up to 913 ps at the far pins) and the clock moves of
+# flow/htm_home/eco_hang.tcl (u_port0 clocked later behind _60442_: setup -49.8 ps on 189
+# endpoints; a leaf buffer overloaded by nine hung leaves: hold -28.7 ps on a scan-shift path).
+HOME_ECO_HANG := 0
+HOME_ECO_BANK_PIN_REPEATERS := 0
 home_eco_route2_before = $(call orfs,htm_home) NUM_CORES=4 run RUN_SCRIPT=flow/htm_home/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_extract && \
-	$(call orfs,htm_home) NUM_CORES=4 run RUN_SCRIPT=flow/htm_home/eco_hang.tcl ECO_PORT_SKEW_TARGET=$(HOME_ECO_PORT_SKEW_TARGET) \
+	$(call orfs,htm_home) NUM_CORES=4 run RUN_SCRIPT=flow/htm_home/eco_hang.tcl ECO_PORT_SKEW_TARGET=$(HOME_ECO_PORT_SKEW_TARGET) ECO_HANG=$(HOME_ECO_HANG) \
 	  RUN_LOG_NAME_STEM=5_7_eco_hang
 home_eco_route2_run = NUM_CORES=$(HOME_ROUTE_CORES) run RUN_SCRIPT=flow/htm_home/eco_route2.tcl ECO_SLEW_TARGET=300 \
 	ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLOCK_SLEW=62 ECO_PORT_SKEW_TARGET=$(HOME_ECO_PORT_SKEW_TARGET) ECO_ROUTE_SETUP_MARGIN=5 ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_END_ITERATION=5 \
-	RUN_LOG_NAME_STEM=5_8_eco_route2
+	ECO_HANG=$(HOME_ECO_HANG) ECO_BANK_PIN_REPEATERS=$(HOME_ECO_BANK_PIN_REPEATERS) RUN_LOG_NAME_STEM=5_8_eco_route2
 .PHONY: eco-route2-home
 eco-route2-home: eco-route-home
 	$(call stage,htm_home,eco_route2,$(home_eco_route2_inputs),$(home_eco_route2_run),$(home_eco_route2_before))
