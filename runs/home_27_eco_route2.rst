@@ -6,8 +6,8 @@ run bank 11's final views) with the second routing ECO stage of commits
 a32700a, af28309 and 169ab89 (``make eco-route2-home``,
 ``flow/htm_home/eco_extract.tcl``, ``flow/htm_home/eco_hang.tcl``,
 ``flow/htm_home/eco_route2.tcl``, ``flow/htm_home/eco_route_common.tcl``).
-Figures are the flow's unless named as ``signoff``'s. No run top 27 result
-has reached sign-off: the README's figures are still run top 26's.
+Figures are the flow's unless named as ``signoff``'s. Run top 27 signed off
+worse than run top 26 (below); the README's figures stay run top 26's.
 
 
 Probe: run top 26's sign-off misses
@@ -116,7 +116,73 @@ Detailed route
    pass 6 (stubborn tiles): killed for memory at 48.9 GB
 
 Nothing was written. The stage now ends its detailed route after pass 5
-(``ECO_ROUTE_END_ITERATION=5``, commit 169ab89), which would have ended here
-with 3 violations, and runs again from the first ECO's database. That run
-(``make finish-home``) was started at the end of this stop. Its result,
-finishing and sign-off are for the next stop.
+(``ECO_ROUTE_END_ITERATION=5``, commit 169ab89) and was run again from the
+first ECO's database. The rerun took the same passes to 3 violations after
+pass 5 and wrote its result; finishing (``make finish-home``) then ran in
+full on the next stop, its first attempt having died with the session.
+
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/htm_home.toml -j 10 --record`` on run top 27 (checkout
+of commit 2b55843; longest group DRC, 6,491 s): **SIGNOFF FAIL**, 24 groups
+passed; failed: LVS trace; open: routing, slack, clocks, electrical. Run
+top 27 is worse than run top 26 in every open group, and its ``--record``
+figures were not kept in ``runs/signoff.csv``, which still holds run top 26's.
+
+.. code-block:: text
+
+   slack       setup/func/SS -49.8 ps, u_port0.head_data[58] to g_dispatch[7].u_dispatch.route1_q[13]; 189 of 18897 endpoints miss, 4.022 ns in all
+               hold/func/FF -28.7 ps, g_arrival[1].u_arrival.marks_q[21] to u_port0.select0_q[25]/SI; 110 of 18853 miss (SS -3.5 ps on 1, TT -10.0 ps on 14); shift mode the same
+   electrical  slew/func/SS 207 pins over 320 ps, worst place29593/A 913.3 ps (TT 184, FF 171)
+   clocks      port_skew/func/SS 97.5 ps against 55.6 ps, u_port0.head_data[49] at 727.7 ps against the mean 630.3 ps; 180 of 792 over (TT 85.6 ps on 172, FF 78.6 ps on 177)
+   routing     M2 spacing eco2_slew_net_16652645 to u_bank4 at (110.08, 133.43) um; M6 short eco2_slew_net_18152660 to an obstruction at (501.27, 219.54) um; M7 short eco2_slew_net_18152660 to net32861 at (501.26, 175.57) um (3 markers)
+   lvs         1 short: eco2_slew_net_18152660 to net32861
+
+It passes DRC on 410 windows, IR (1.634% VDD, 1.881% VSS), power (315.5 mW),
+equivalence, the gate-level bench and mutants. The own checks on its views
+(``make flat-hold``, ``make flat-setup``, ``make power-home``,
+``make sim-scan-home``, ``make check-vt``, ``check-gating``,
+``check-utilization``, ``check-port-clocks``, ``check-scan-in``): flat hold
+-28.7 ps at fast (TNS -1,283 ps; run top 26: +6.0 ps), flat setup -61.4 ps at
+slow (run top 26: -75.6 ps), power ratios 26.4% idle and 41.5% partial (fail,
+as before), scan shift on all 19 chains and the other five checks pass.
+
+
+Diagnosis
+---------
+
+Read from sign-off's reports, the flow's finishing report and the final
+database:
+
+- Setup: the two BUFx12 stages ahead of ``_60442_`` clock everything behind
+  that gate 47 ps later, and nine leaves hung on ``clkbuf_0__33636_`` load it
+  with 67 fF (197 ps of slew at the leaves, up to 63 ps of wire at slow) that
+  the moves were judged without. The launch of ``u_port0.head_data`` moves
+  later, and its paths to the dispatch registers fail. The enable of
+  ``_60442_`` itself meets (+4.3 ps at SS, sign-off).
+- Hold: the same late capture clock of ``u_port0``: the scan-shift paths into
+  ``u_port0``'s registers (``marks_q[21]`` to ``select0_q[25]/SI``, through a
+  single hold buffer) miss by up to 28.7 ps at FF. The ECO's hold repair ran
+  on the placement's estimate of the moved leaves' wires and saw +6.0 ps.
+- Port skew: ``u_port0``'s registers are now the late ones (97.5 ps after the
+  mean against 84.0 ps in run top 26), for the same reason.
+- Slew: the 115 repeaters beside the banks' output pins made those nets
+  worse. From a repeater on the channel's rows the router took the net along
+  the channel on M2 and up a vertical channel on M3: ``eco2_slew_net_21452693``
+  (from ``u_bank5``'s ``array_rdata[175]``) runs 347 um (54 um M2, 124 um M3)
+  for about 130 um between its pins, and reads 913 ps at ``place29593/A``.
+  92 of the flow's 361 slew pins are at such repeaters' loads and 34 at their
+  own inputs (the stub from the bank's pin, up to 660 ps). The 204 repeaters
+  near half the resistance work: 1 of their loads is over 320 ps (332 ps).
+- Routing: the 3 markers left after the router's fifth pass are on two of the
+  ECO's repeater nets; one is a short, which fails the LVS trace.
+
+Fix (commit bc57558): the clock moves and the bank-pin repeaters are off
+(``HOME_ECO_HANG`` and ``HOME_ECO_BANK_PIN_REPEATERS`` in
+flow/htm_home/htm_home.mk), and the ECO logs its slack once more after repair
+with the first ECO's extraction read back over the nets it still names. A
+dry run with both off: 204 repeaters near half the resistance, setup repair
+from -42.3 ps to +4.7 ps on its own estimate and -1.2 ps with the extraction
+read back, hold +6.0 ps; 433 nets to route again. That is run top 28.

@@ -584,11 +584,11 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_26_eco_route`
    * - top 27
      - as top 24
-     - run top 26's first routing ECO database; second routing ECO (``make eco-route2-home``, commits a32700a, af28309): two clock gates clocked later, 25 late clock leaves hung higher, 13 clock buffers removed, 319 repeaters on the nets' own routes, setup and hold repair; 678 nets routed again on 14 threads, killed for memory (48.9 GB) in the router's pass 6 with 3 violations left after pass 5; nothing written, not signed off; run again with the route ending after pass 5 (commit 169ab89)
-     - -41.4 on the extracted first ECO; -3.3 with the gates clocked later; +5.2 estimated after repair
-     - -56.5 on the extracted first ECO; 0.0 estimated after repair
-     - -12.2 after the clock moves; +6.0 estimated after repair
-     - 0; 205 of 524 nets over 300 ps left without a repeater
-     - 3 after the router's pass 5 (not written)
-     - latest ``clk`` register 88.5 to 63.5 ps after the mean at slow (flow, moved leaves' wires not extracted)
+     - run top 26's first routing ECO database; second routing ECO (``make eco-route2-home``, commits a32700a, af28309): two clock gates clocked later, 25 late clock leaves hung higher, 13 clock buffers removed, 319 repeaters on the nets' own routes (115 beside a bank's pin), setup and hold repair; 678 nets routed again on 14 threads, first killed for memory (48.9 GB) in the router's pass 6, then run again ending after pass 5 (commit 169ab89, 3 violations); finishing; ``signoff`` 1.6d in one run with ``--record`` (SIGNOFF FAIL, 24 passed; LVS trace failed on a short; routing, slack, clocks and electrical open; worse than run top 26 in each); own checks
+     - -41.4 on the extracted first ECO; -3.3 with the gates clocked later; +5.2 estimated after repair; -49.8 at finishing and at sign-off (SS, 189 endpoints)
+     - -56.5 on the extracted first ECO; 0.0 estimated after repair; -4,022 at sign-off
+     - +6.0 estimated after repair; -28.7 at sign-off (FF, 110 endpoints; flat check the same)
+     - 0; 207 pins over the slew limit at SS at sign-off, up to 913.3 ps at the bank-pin repeaters' loads
+     - 3 after the router's pass 5, on two of the ECO's repeater nets: an M6 short to an obstruction, an M7 short to another net (LVS trace) and an M2 spacing to a bank
+     - port skew 97.5 ps on 180 (run top 26: 84.0 on 70); IR 1.634% VDD, 1.881% VSS; power 315.5 mW; flat setup -61.4 ps
      - :doc:`home_27_eco_route2`

@@ -31,9 +31,12 @@ finished, and signed off with `signoff` 1.6d in one run with `--record`
 open; `runs/signoff.csv`), with the own checks of commit 9b895e3 and the
 flat check's SPEF join as fixed after it. Run top 27, a second routing ECO on
 run top 26's first ([home_27_eco_route2](runs/home_27_eco_route2.rst),
-`make eco-route2-home`), has not reached sign-off: its detailed route was
-killed for memory after five passes (3 violations left). The stage now ends
-after its fifth pass and runs again, so none of its figures stand in the table.
+`make eco-route2-home` at commit 2b55843), signed off worse than run top 26:
+SIGNOFF FAIL, 24 groups passed, with setup -49.8 ps on 189 endpoints, hold
+-28.7 ps at FF, port skew 97.5 ps, slew up to 913.3 ps on 207 pins and a short
+that fails the LVS trace, so none of its figures stand in the table. Its clock
+moves and its repeaters beside the banks' pins are off since commit bc57558;
+run top 28 is that stage on run top 26's first ECO.
 Earlier runs are in [runs/](runs/runs.rst): run top 21 was the first routed
 top of this RTL at sign-off (in parts, [home_22_signoff](runs/home_22_signoff.rst));
 run top 24 did not converge in detailed route
@@ -105,26 +108,39 @@ Open, each in `signoff/pending` where it is a sign-off item:
   on run top 25), but its setup repair judged its moves on the placement's
   estimate of the nets they changed, about 40 ps faster than their routes.
   Hold meets at FF in both modes (+6.0 ps). The second routing ECO
-  (`make eco-route2-home`, run top 27, not yet through) gives the two gates
-  whose enables miss setup BUFx12 stages ahead of their clock pin. On the
-  flow's extraction, setup goes from -41.4 ps to -3.3 ps before repair.
+  (`make eco-route2-home`) in run top 27 gave the two gates whose enables
+  miss setup BUFx12 stages ahead of their clock pin. The gate's enable then
+  met (+4.3 ps), but everything behind the gate was clocked 47 ps later, and
+  sign-off read setup -49.8 ps on 189 endpoints from `u_port0.head_data` and
+  hold -28.7 ps on scan-shift paths into `u_port0`. Those moves are off
+  since commit bc57558. The stage now logs its slack after repair a second
+  time with the extraction read back over the nets it still names (dry run
+  on run top 26's first ECO: -1.2 ps, against +4.7 ps on its own estimate).
 - The top's slew: 264 pins over 320 ps at SS, up to 551.5 ps (run top 26;
   run top 25: 425). The routing ECO put 133 repeaters half way on nets over
   300 ps; 518 of the 651 such nets run straight across a bank between driver
   and far pins, with no row near their middle, and are left as they are.
-  The second routing ECO puts repeaters on each net's own route, or beside a
-  bank's output pin (319 on run top 26's first ECO). That leaves 205 nets of
-  channel repeaters whose routes cross a bank or climb a vertical channel
-  that is blocked for placement. These need a floorplan with logic between
-  the bank rows, not an ECO.
+  The second routing ECO puts repeaters on each net's own route near half
+  its resistance (204 on run top 26's first ECO); in run top 27 only 1 of
+  their loads stayed over 320 ps. Its 115 repeaters beside the banks' output
+  pins made those nets worse: the router took them from the channel's rows
+  along the channel on M2 and up a vertical channel on M3, up to 913.3 ps at
+  sign-off, so they are off since commit bc57558. That leaves the banks'
+  outputs and the nets of channel repeaters whose routes cross a bank or
+  climb a vertical channel that is blocked for placement (320 of 524 nets
+  over 300 ps on the flow's extraction). The plan runs these buses over the
+  top row on M7, but the router takes many of them on M2 and M3 detours
+  through the channels instead. They need a
+  floorplan or layer plan that keeps them on M7, or logic between the bank
+  rows, not an ECO.
 - The top's clocks: port skew 84.0 ps against 55.6 ps on 70 of 792 port
   registers at SS (run top 26; run top 25: 84.6 ps on 53). The late ones sit
   behind clock gates whose trees span long wires (`u_port1`'s select,
   head_data and entry registers, `u_port0`'s head_data and entry registers,
-  `g_arrival[7]`). In the second routing ECO, the late leaves of all 70 are
-  hung higher in their trees. On the flow's wires the latest `clk` register
-  goes from 88.5 to 63.5 ps after the mean at slow, but the moved leaves'
-  new wires are not yet extracted in that figure. Clock-pin slew
+  `g_arrival[7]`). Run top 27 hung the late leaves higher in their trees
+  (nine of them on one buffer, `clkbuf_0__33636_`, which then drove 67 fF)
+  and signed off worse: 97.5 ps on 180. Those moves are off since commit
+  bc57558; a tree rebuilt under those gates, not moved leaves, is needed. Clock-pin slew
   at TT now passes (the routing ECO's clock buffers on 3 leaf nets; run top
   25: 62.96 ps on 6 pins).
 - Routing at sign-off: run top 26's routing ECO routed the route stage's
