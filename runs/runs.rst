@@ -592,3 +592,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - 3 after the router's pass 5, on two of the ECO's repeater nets: an M6 short to an obstruction, an M7 short to another net (LVS trace) and an M2 spacing to a bank
      - port skew 97.5 ps on 180 (run top 26: 84.0 on 70); IR 1.634% VDD, 1.881% VSS; power 315.5 mW; flat setup -61.4 ps
      - :doc:`home_27_eco_route2`
+   * - top 28
+     - as top 24
+     - run top 26's first routing ECO database; second routing ECO at commit bc57558 with the clock moves and bank-pin repeaters off: 204 repeaters near half the route resistance, 12 cells resized and 7 pin swaps, 433 nets routed again in 1 h 22 min on 14 threads (0 violations after pass 4, peak 34.0 GB); finishing; ``signoff`` 1.6d in one run with ``--record`` (SIGNOFF FAIL, 25 passed: the routing group failed only on its pending row, since the route has no marker; slack, clocks and electrical open), the routing group again with the row removed; own checks
+     - -42.3 on the extracted first ECO; +4.7 estimated after repair, -1.2 with the extraction read back; -37.3 at finishing; -35.2 at sign-off (SS, 3 endpoints)
+     - -61.9 on the extracted first ECO; -47.3 at finishing; -45.1 at sign-off
+     - +6.0 estimated; +5.9 at sign-off (FF, both modes; flat check the same)
+     - 0; 186 pins over the slew limit at SS at sign-off, up to 587.3 ps (run top 26: 264)
+     - 0 (run top 26: 1)
+     - port skew 82.9 ps on 85; SLVT 2.93%; IR 1.634% VDD, 1.881% VSS; power 315.5 mW; flat setup -83.2 ps
+     - :doc:`home_28_eco_route2_mid`

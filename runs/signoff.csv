@@ -19,16 +19,16 @@ htm_home,bench_requests_per_cycle,1.985
 htm_home,bench_uncontended_latency_cycles,11
 htm_home,bench_workload_window_end_ns,5309.5
 htm_home,bench_workload_window_start_ns,1976.5
-htm_home,cell_area_um2,9510.55
+htm_home,cell_area_um2,9564.28
 htm_home,core_area_um2,198223
 htm_home,die_area_um2,200269
 htm_home,excepted_endpoints,408
 htm_home,exceptions,21
-htm_home,hold_slack_ns,0.006022
+htm_home,hold_slack_ns,0.005938
 htm_home,max_delays_ns,16.111
 htm_home,period_ns,1.111
-htm_home,power_mw,315.452
-htm_home,setup_slack_ns,-0.041672
+htm_home,power_mw,315.464
+htm_home,setup_slack_ns,-0.035243
 htm_home,synth_cells,35296
 htm_home,timed_endpoints,38190
-htm_home,wire_length_um,1.42916e+06
+htm_home,wire_length_um,1.42898e+06

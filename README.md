@@ -9,7 +9,7 @@ signatures per bank. It is built in ASAP7 at 900 MHz as one top level,
 `htm_home`, over eight copies of one hardened bank partition, `htm_bank`, with
 six `fakeram_256x64` macros in each bank (48 in all).
 
-![The top level routed, run top 17: the north band, the west band and the eight banks](runs/home_17_final.png)
+![The top level routed, run top 28: the north band, the west band and the eight banks](runs/home_28_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and every outcome where requests meet in
@@ -22,21 +22,23 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
 figures are from run bank 8, built by the RTL and scripts of commit 05fffee
 (`runs/signoff.csv` holds its sign-off figures); run bank 9 rebuilt it from an
 empty build folder at commit 581f82c with the same ECO figures, and signs off
-with SIGNOFF PASS and the same figures. The top's figures are from run top 26 ([home_26_eco_route](runs/home_26_eco_route.rst)):
-run top 25's routed top of the frozen RTL (commit 581f82c; global routes,
-detailed route and Vt-swap ECO as in [home_25_route](runs/home_25_route.rst))
-put through the routing ECO of commit 9b895e3 (`make eco-route-home`) and
-finished, and signed off with `signoff` 1.6d in one run with `--record`
-(SIGNOFF OPEN, 25 groups passed, routing, slack, clocks and electrical
-open; `runs/signoff.csv`), with the own checks of commit 9b895e3 and the
-flat check's SPEF join as fixed after it. Run top 27, a second routing ECO on
-run top 26's first ([home_27_eco_route2](runs/home_27_eco_route2.rst),
-`make eco-route2-home` at commit 2b55843), signed off worse than run top 26:
-SIGNOFF FAIL, 24 groups passed, with setup -49.8 ps on 189 endpoints, hold
--28.7 ps at FF, port skew 97.5 ps, slew up to 913.3 ps on 207 pins and a short
-that fails the LVS trace, so none of its figures stand in the table. Its clock
-moves and its repeaters beside the banks' pins are off since commit bc57558;
-run top 28 is that stage on run top 26's first ECO.
+with SIGNOFF PASS and the same figures. The top's figures are from run top 28
+([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)): run top 25's
+routed top of the frozen RTL (commit 581f82c; global routes, detailed route
+and Vt-swap ECO as in [home_25_route](runs/home_25_route.rst)), put through
+the routing ECO of commit 9b895e3 (`make eco-route-home`, run top 26,
+[home_26_eco_route](runs/home_26_eco_route.rst)) and the second routing ECO
+of commit bc57558 (`make eco-route2-home`: repeaters near half each slow
+net's route resistance, setup and hold repair), finished, and signed off with
+`signoff` 1.6d in one run with `--record` on a checkout of commit 69eacc7
+(SIGNOFF FAIL, 25 groups passed; slack, clocks and electrical open; routing
+failed only because its pending row was still listed with no marker left,
+and the row is removed; `runs/signoff.csv`), with the own checks of that
+commit. Run top 27, the second routing ECO with clock moves and repeaters
+beside the banks' pins ([home_27_eco_route2](runs/home_27_eco_route2.rst),
+commit 2b55843), signed off worse than run top 26 (setup -49.8 ps on 189
+endpoints, hold -28.7 ps, port skew 97.5 ps, slew up to 913.3 ps, a short
+that failed the LVS trace); those two moves are off since commit bc57558.
 Earlier runs are in [runs/](runs/runs.rst): run top 21 was the first routed
 top of this RTL at sign-off (in parts, [home_22_signoff](runs/home_22_signoff.rst));
 run top 24 did not converge in detailed route
@@ -50,24 +52,24 @@ those of the present RTL. Figures that rest on the typical-only SRAM view are es
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
 | top setup at SS after placement | no worse than -56 ps | met: -25.8 ps (TNS -178.9 ps; the request port's age lookup) with the RTL of commit 581f82c, the scan head flops and the final bank views; -384.8 ps in run top 18 | top 20 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
-| top setup / hold | 0 at SS and FF | hold **met** at FF in both modes (+6.0 ps); setup **not met**: -41.7 ps at SS on 6 of 18,897 endpoints (58.1 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells; 5 within 4.7 ps), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing with joined parasitics -75.6 ps setup at slow (into the banks) and +6.0 ps hold at fast (see Status); run top 25: -43.7 ps and +5.2 ps | top 26, `signoff run`, `make flat` |
+| top setup / hold | 0 at SS and FF | hold **met** at SS, TT and FF in both modes (+5.9 ps at FF); setup **not met**: -35.2 ps at SS on 3 of 18,897 endpoints (45.1 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing with joined parasitics -83.2 ps setup at slow (into the banks) and +5.9 ps hold at fast (see Status); run top 26: -41.7 ps on 6 and +6.0 ps | top 28, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
 | top size | 12,000 planned, 24,000 limit | 35,304 cells at synthesis with the present RTL (34,556 in run top 18, 33,141 in run top 17), **over the plan** (size bar 36,000 met) | top 20 |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
 | top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
-| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.63% VDD, 1.88% VSS (sign-off of runs top 21, 25 and 26, with the 2.0 um M8 and M9 straps; run top 17 with 1.6 um straps: 2.258% and 2.171%) | bank 8, top 25 |
-| SLVT cells | at most 35% | bank 1.18%, top 2.93% (final, after the ECOs) | bank 9, top 26, `make check-vt` |
-| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.17% (final) | bank 9, top 26, `make check-gating` |
-| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and 38.7%, met (final bank of run bank 11, activity of the frozen RTL; 45.3% with earlier RTL); top 26.3% and 41.4%, **not met** (final top of run top 26 with extracted wires, as run top 25: 19.33 mW of cells at full load, of it 9.25 mW clock; the clock takes 3.84 of the 5.08 mW at idle; run top 17, older RTL: 30.3% and 45.1%) | `make power`, bank 11, top 25 |
-| full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 315.45 mW with each bank at its own run's figure | bank 8, top 26, `signoff run` |
+| static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.63% VDD, 1.88% VSS (sign-off of runs top 21, 25, 26 and 28, with the 2.0 um M8 and M9 straps; run top 17 with 1.6 um straps: 2.258% and 2.171%) | bank 8, top 28 |
+| SLVT cells | at most 35% | bank 1.18%, top 2.93% (final, after the ECOs) | bank 9, top 28, `make check-vt` |
+| gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.17% (final) | bank 9, top 28, `make check-gating` |
+| idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and 38.7%, met (final bank of run bank 11, activity of the frozen RTL; 45.3% with earlier RTL); top 26.3% and 41.4%, **not met** (final top of run top 28 with extracted wires, as runs top 25 and 26: 19.33 mW of cells at full load, of it 9.25 mW clock; the clock takes 3.84 of the 5.08 mW at idle; run top 17, older RTL: 30.3% and 45.1%) | `make power`, bank 11, top 25 |
+| full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 315.5 mW with each bank at its own run's figure | bank 8, top 28, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and final bank netlists, and the final top netlist with the final banks | bench `registers`, `signoff` gatesim (bank 8, top 17) |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
-| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 26 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
+| scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 28 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 26's one whole run (5,096 s for its longest group, DRC on 410 windows): lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power (315.45 mW), RTL, exceptions, constrained, SDC, LVS trace, IR (1.63% VDD, 1.88% VSS), DRC and mutants pass: SIGNOFF OPEN, 25 passed; slack, electrical, clocks and routing (1 router marker) are open, each in `signoff/pending` | bank 11, top 26 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 28's one whole run (4,830 s for its longest group, DRC on 410 windows): lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power (315.5 mW), RTL, exceptions, constrained, SDC, LVS trace, IR (1.634% VDD, 1.881% VSS), DRC, mutants, levels and goals pass: SIGNOFF FAIL, 25 passed; routing failed only on its stale pending row (no marker left; the row is removed and the group was run again alone, see Status); slack, electrical and clocks are open, each in `signoff/pending` | bank 11, top 28 |
 
 ## RTL freeze
 
@@ -85,9 +87,10 @@ clock-domain crossings listed, the bank's flow to GDS with its clock tree and
 a Vt-swap timing ECO on the routed database, the bank's sign-off (`signoff
 run`: SIGNOFF PASS, runs bank 8 to 11), the bank's power ratios (idle 0.4%,
 partial 38.7%, run bank 11), the bank's timing views one corner a session,
-the top's flow to GDS (run top 23 from an empty build folder; run top 26:
-1 router marker after the routing ECO; hold met at sign-off; LVS trace, equivalence
-and the gate-level bench pass on the final netlists), and the project's own checks (gating, SLVT, utilization
+the top's flow to GDS (run top 23 from an empty build folder; run top 28:
+no router marker after the second routing ECO; hold met at sign-off; LVS
+trace, DRC on 410 windows, equivalence and the gate-level bench pass on the
+final netlists), and the project's own checks (gating, SLVT, utilization
 and channels, port-register clocks, IR at 1.25 times, four-state and scan
 shift simulation, power ratios, flat timing, the banks' scan_in held in the
 functional mode), each seen to fail on a bad input, the top's IR (1.63% VDD
@@ -98,56 +101,51 @@ the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- The top's setup (record [home_26_eco_route](runs/home_26_eco_route.rst)):
-  -41.7 ps at SS on 6 endpoints at sign-off of run top 26 (run top 25:
-  -43.7 ps on 11). The worst runs from the input `req0_valid` through seven
-  SLVT cells to the enable of a clock gate whose clock arrives 200 ps before
-  the port budget's reference register; the other 5 are within 4.7 ps. The
-  routing ECO (`make eco-route-home`) reads the constraints again on the
-  extracted wires and then sees sign-off's slack (-46.9 ps against -43.7 ps
-  on run top 25), but its setup repair judged its moves on the placement's
-  estimate of the nets they changed, about 40 ps faster than their routes.
-  Hold meets at FF in both modes (+6.0 ps). The second routing ECO
-  (`make eco-route2-home`) in run top 27 gave the two gates whose enables
-  miss setup BUFx12 stages ahead of their clock pin. The gate's enable then
-  met (+4.3 ps), but everything behind the gate was clocked 47 ps later, and
-  sign-off read setup -49.8 ps on 189 endpoints from `u_port0.head_data` and
-  hold -28.7 ps on scan-shift paths into `u_port0`. Those moves are off
-  since commit bc57558. The stage now logs its slack after repair a second
-  time with the extraction read back over the nets it still names (dry run
-  on run top 26's first ECO: -1.2 ps, against +4.7 ps on its own estimate).
-- The top's slew: 264 pins over 320 ps at SS, up to 551.5 ps (run top 26;
-  run top 25: 425). The routing ECO put 133 repeaters half way on nets over
-  300 ps; 518 of the 651 such nets run straight across a bank between driver
-  and far pins, with no row near their middle, and are left as they are.
-  The second routing ECO puts repeaters on each net's own route near half
-  its resistance (204 on run top 26's first ECO); in run top 27 only 1 of
-  their loads stayed over 320 ps. Its 115 repeaters beside the banks' output
-  pins made those nets worse: the router took them from the channel's rows
-  along the channel on M2 and up a vertical channel on M3, up to 913.3 ps at
-  sign-off, so they are off since commit bc57558. That leaves the banks'
-  outputs and the nets of channel repeaters whose routes cross a bank or
-  climb a vertical channel that is blocked for placement (320 of 524 nets
-  over 300 ps on the flow's extraction). The plan runs these buses over the
-  top row on M7, but the router takes many of them on M2 and M3 detours
-  through the channels instead. They need a
-  floorplan or layer plan that keeps them on M7, or logic between the bank
-  rows, not an ECO.
-- The top's clocks: port skew 84.0 ps against 55.6 ps on 70 of 792 port
-  registers at SS (run top 26; run top 25: 84.6 ps on 53). The late ones sit
-  behind clock gates whose trees span long wires (`u_port1`'s select,
-  head_data and entry registers, `u_port0`'s head_data and entry registers,
-  `g_arrival[7]`). Run top 27 hung the late leaves higher in their trees
-  (nine of them on one buffer, `clkbuf_0__33636_`, which then drove 67 fF)
-  and signed off worse: 97.5 ps on 180. Those moves are off since commit
-  bc57558; a tree rebuilt under those gates, not moved leaves, is needed. Clock-pin slew
-  at TT now passes (the routing ECO's clock buffers on 3 leaf nets; run top
-  25: 62.96 ps on 6 pins).
-- Routing at sign-off: run top 26's routing ECO routed the route stage's
-  marker nets again; 1 marker is left, an M6 spacing of `net32511` to the
-  banks' keep-out west of `u_bank4` (run top 25: 5, 4 of them M2
-  end-of-line in the north band). Sign-off's routing group reports it and
-  passes the rest (no wire on M8). Its DRC group passes on 410 of the die's 2,048 windows (run top 26). The mutants group passes.
+- The top's setup (record [home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)):
+  -35.2 ps at SS on 3 endpoints at sign-off of run top 28 (run top 26:
+  -41.7 ps on 6). The worst runs from the input `req0_valid` through SLVT
+  cells to the enable of a clock gate, `_60442_`, whose clock arrives 200 ps
+  before the port budget's reference register. Its last net, from the
+  NAND2x2 `_48136_`, carries 23.5 fF and reaches the enable at 182 ps of
+  slew. The routing ECOs' setup repair judges its moves on the placement's
+  estimate of the nets it touches. Its pin swaps on this path counted about
+  38 ps, and sign-off saw 6.5 ps. The extraction read back after repair
+  (logged since commit bc57558) does not correct this, since it names the
+  pins as they were before the swap (`STA-1651`). Hold meets in both modes
+  (+5.9 ps at FF). Run top 27 clocked the gate later by two BUFx12 stages;
+  the enable then met, but everything behind the gate was clocked 47 ps
+  later, with setup -49.8 ps on 189 endpoints and hold -28.7 ps. That move
+  is off since commit bc57558.
+- The top's slew: 186 pins over 320 ps at SS, up to 587.3 ps (run top 28;
+  run top 26: 264 up to 551.5 ps). The first routing ECO put 133 repeaters
+  half way between driver and far pins where the rows allowed. The second
+  puts repeaters on each slow net's own route near half its resistance (204
+  in run top 28). Run top 27's 115 repeaters beside the banks' output pins
+  made those nets worse: the router took them from the channel's rows along
+  the channel on M2 and up a vertical channel on M3, up to 913.3 ps. They
+  are off since commit bc57558. A third round on run top 28 (dry run) would
+  place 29 repeaters and leave 357 of 386 nets over 300 ps with no point on
+  the rows: the banks' outputs and the channel repeaters' nets to the north
+  band, 160 to 300 um long. The plan runs these buses over the top row on
+  M7. 52 of run top 26's 262 slow nets run more than 20 um in the 1.08 um
+  strips along the banks' edges, inside the banks' outlines but outside
+  their obstructions, which the global router's channel adjustment does not
+  cover. These nets need a floorplan or layer plan (repeater rows between
+  the bank rows, the strips closed on M2 to M5), not an ECO.
+- The top's clocks: port skew 82.9 ps against 55.6 ps on 85 of 792 port
+  registers at SS (run top 28; run top 26: 84.0 ps on 70). The late ones sit
+  behind the clock gates of `u_port1` and `u_port0` (select, head_data and
+  entry registers), four to five BUFx12 levels deep. Run top 27 hung the
+  late leaves higher in their trees (nine of them on one buffer,
+  `clkbuf_0__33636_`, which then drove 67 fF) and signed off worse: 97.5 ps
+  on 180. Those moves are off since commit bc57558. The trees under those
+  gates need to be built again at the clock-tree stage, not moved leaf by
+  leaf. Clock-pin slew at TT passes.
+- Routing at sign-off: run top 28 has no router marker. The whole run's
+  routing group failed only because the pending row of run top 26's marker
+  was still listed. The row is removed, and the group run again alone
+  (`signoff run --only routing`) is in the record. The DRC group passes on
+  410 of the die's 2,048 windows (run top 28). The mutants group passes.
 - Flat timing (`make flat`): the check now reads both levels' parasitics as
   one SPEF in which each net across a bank pin is one net
   (`scripts/flat_spef.py`, 3,360 bank pins; `make flat-spef-fault` fails on
@@ -159,7 +157,8 @@ Open, each in `signoff/pending` where it is a sign-off item:
   top's BUFx3 drives 37.8 fF and the bank pin sees a 406.9 ps slew, where
   the bank's timing view gives the same path +12.8 ps. The bank's views are
   optimistic at such input slews. On run top 26: setup -75.6 ps at slow
-  (TNS -5,928 ps), hold +6.0 ps at fast. The 24 drivers that the check had
+  (TNS -5,928 ps), hold +6.0 ps at fast; on run top 28: setup -83.2 ps
+  (TNS -5,255 ps; `u_reg_core.array_half_q` into `u_bank0`), hold +5.9 ps. The 24 drivers that the check had
   counted as having no parasitics are the output buffers of the low three
   bits of each bank's `rsp_line`, which the top does not read. The check now
   skips a driver whose net reaches no leaf load. Its annotation part then
