@@ -73,6 +73,7 @@ The routing group was then run again on its own with the row removed
    electrical  slew/func/SS 186 pins over 320 ps, worst eco2_slew_buffer_12952612/A 587.3 ps (TT 114, FF 91)
    clocks      port_skew/func/SS 82.9 ps against 55.6 ps, u_port1.head_data[60] at 712.4 ps against the mean 629.6 ps; 85 of 792 over (TT 69.6 ps on 76, FF 70.7 ps on 45)
    routing     no marker; the pending row is to be removed
+   routing     (--only routing, row removed, checkout of commit 5fc389e): PASS, 6 of 6 items, 2,552 s
 
 It passes DRC on 410 windows, the LVS trace (no short, no open), IR (1.634%
 VDD, 1.881% VSS), power (315.5 mW), equivalence, the gate-level bench and

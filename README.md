@@ -97,7 +97,7 @@ functional mode), each seen to fail on a bad input, the top's IR (1.63% VDD
 and 1.88% VSS at sign-off, runs top 21 and 25),
 the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
 -25.8 ps in run top 20, against -56 ps), and CI from an empty build folder
-(22 minutes beside a detailed route of the top).
+(16 minutes on commit 5fc389e, 19 passed).
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
@@ -144,7 +144,7 @@ Open, each in `signoff/pending` where it is a sign-off item:
 - Routing at sign-off: run top 28 has no router marker. The whole run's
   routing group failed only because the pending row of run top 26's marker
   was still listed. The row is removed, and the group run again alone
-  (`signoff run --only routing`) is in the record. The DRC group passes on
+  (`signoff run --only routing`, commit 5fc389e) passes, 6 of 6 items. The DRC group passes on
   410 of the die's 2,048 windows (run top 28). The mutants group passes.
 - Flat timing (`make flat`): the check now reads both levels' parasitics as
   one SPEF in which each net across a bank pin is one net
