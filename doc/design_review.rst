@@ -116,8 +116,9 @@ is tested, not that every variant of it is.
        with an error as the core reset ended could still take effect.
      - medium
      - Handshake outputs forced low by the asynchronously asserted reset, core
-       reset passed to the register side as a toggle, a new register request
-       waits for acknowledge low.
+       reset passed to the register side through its own reset synchronizer on
+       ``reg_clk`` with asynchronous assertion, a new register request waits
+       for acknowledge low.
      - bench run ``resets``
      - ``resets`` passes.
    * - R9

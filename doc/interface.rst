@@ -175,7 +175,7 @@ that go to the same bank from the same port are answered in order.
      - ``line`` has left the L3; ``slot`` and age are ignored
    * - 5 to 7
      - none
-     - answered with status error, nothing else happens
+     - answered with status error by the transaction table, nothing else happens
 
 .. list-table:: Statuses
    :header-rows: 1
@@ -292,11 +292,12 @@ Conflict decision
 The bank of ``line`` decides reads and writes. Holders are the slots recorded
 for the line, other than the requester, and without slots that are retiring or
 aborted. A line is recorded in the bank's tracker, and for a short time also in
-its victim buffer. A read conflicts with a holder that is the line's writer,
+its victim buffer. In a bank with no other work, a victim has drained into the
+signatures by the time the request or evict that displaced it is answered. A read conflicts with a holder that is the line's writer,
 and a write conflicts with any holder. The signatures hit a slot when both rows
 of the line have its bit, counting the write-set bits for a read and both sets
 for a write. The requester's own bits and those of retiring or aborted slots
-never hit.
+never hit. The first case that applies gives the outcome.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +323,7 @@ mode.
 
 When a granted line is not tracked, it takes an empty way of its set, else a
 victim way. The victim's open slots move to the victim buffer and drain into
-the signatures, and those slots become overflowed. Signatures fill in no other
+the signatures, and those slots become overflowed until they are free. Signatures fill in no other
 way. An evict removes a tracked line the same way and is acknowledged. Evicts
 and victims of lines with no open slot leave no trace.
 
@@ -343,16 +344,16 @@ Possible cycles and long waits
 
 A signature hit or a younger overflowed holder can make an older transaction
 wait for a younger one, and a cycle of such waits would never end. A NACK
-caused by younger overflowed holders or by a signature hit on younger slots
-marks those younger slots. When a marked slot is NACKed for a conflict or a
+marks the younger overflowed holders and the younger slots of a signature hit
+that it meets, even when an older holder conflicts too. When a marked slot is NACKed for a conflict or a
 signature, it is aborted instead and gets status aborted. Marks clear when the
 slot becomes free. Marks set by responses in one cycle count from the next.
 
 Marks cannot see a cycle that spans slices. So the table also counts, for each
-open slot, the NACKs caused by younger slots since its last grant. NACKs of one
-slot from several banks that reach the table in the same cycle count once. When
-the count reaches the limit in register ``CONTROL``, the next such NACK aborts
-the waiting slot instead. A grant or the slot's retirement clears
+open slot, the NACKs caused by younger slots (those that mark a slot, even when
+an older holder conflicts too) since its last grant. NACKs of one slot from several banks that reach the table in the same
+cycle count once. When the count is at or above the limit in register
+``CONTROL``, the next such NACK aborts the waiting slot instead. A grant or the slot's retirement clears
 the count.
 
 Commit, abort and the abort broadcast
@@ -362,7 +363,8 @@ A commit makes the slot retiring at once. A bank can still abort the slot on a
 decision made before it saw the slot retiring, so the commit is answered after
 a fixed settle window that covers the table-to-bank-and-back path. It is
 answered committed unless a bank aborted the slot inside the window, and then
-aborted. A core abort is answered aborted.
+aborted. A core abort is answered aborted. A bank's answer for a slot that the
+table has aborted meanwhile may be passed on or answered aborted.
 
 ``abort_slots[s]`` pulses for one cycle each time slot ``s`` enters state
 aborted: by a bank abort of an open slot, by a mark, or by the wait limit. A
@@ -374,6 +376,7 @@ Sweep
 
 A retiring or aborted slot is swept from every bank. Each bank walks its 256
 rows and clears the slot's bits from its tracker entries and signature rows.
+An entry left with no slot is written as zero.
 Requests take priority over the sweep, which still takes at least one issue
 slot in 16. A slot is free again once all eight banks have swept it and, for an
 aborted slot, its core has closed it. A closed slot that is not yet swept is
@@ -395,6 +398,8 @@ Requests that meet
      - decided as if one after the other, in issue order
    * - one port, two requests to one bank
      - decided in the order accepted
+   * - the two ports, one bank, different cycles
+     - decided in either order
    * - requests of one port to different banks
      - decided in any order; responses may cross
    * - commit against a bank abort of the same slot
@@ -410,7 +415,7 @@ Requests that meet
    * - register access needing the core while ``rst_n`` is asserted
      - completes with ``REG_STATUS.access_error`` set, reads return 0, writes are lost
    * - first cycle after ``rst_n`` ends
-     - ``req*_ready`` stays 0 until every bank has cleared its arrays, about
+     - ``req*_ready`` stays 0 until every bank has cleared its arrays, 256 to
        270 cycles; a request held valid meanwhile is taken then
    * - first cycle after ``reg_rst_n`` ends
      - a request held high is served once the reset synchronizer releases
@@ -437,7 +442,10 @@ raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
 and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while
 ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block
 lowers ``reg_ack``. A new request starts only after ``reg_ack`` is low.
-Unmapped addresses read 0 and ignore writes.
+``ID``, ``REG_STATUS`` and unmapped addresses are answered on ``reg_clk``.
+Every other register is in the core domain, and a core reset returns it to its
+reset value (``CONTROL`` 64; ``ECC_COUNT``, ``MBIST_RESULT`` and the ``ARRAY``
+registers 0). Unmapped addresses and bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +469,7 @@ Unmapped addresses read 0 and ignore writes.
    * - 0x003
      - ``STATUS``
      - read
-     - 0 all banks cleared, 1 some slot not free, 2 MBIST busy, 3 array command refused
+     - 0 all banks cleared, 1 some slot not free, 2 MBIST busy, 3 last array command refused
    * - 0x004
      - ``MBIST_CTRL``
      - read, write
@@ -493,7 +501,7 @@ Unmapped addresses read 0 and ignore writes.
    * - 0x020
      - ``ARRAY_ADDR``
      - read, write
-     - [7:0] row, [10:8] array (0 to 3 ways, 4 and 5 signatures), [14:12] bank
+     - [7:0] row, [10:8] array (0 to 3 ways, 4 signature of h0, 5 signature of h1), [14:12] bank
    * - 0x021
      - ``ARRAY_DATA_LO``
      - read, write
@@ -524,7 +532,9 @@ Bit 63 of the stored word is the overall parity of the other 63. Stored bit
 ``j`` in 0 to 62 is codeword position ``j + 1``. A single error is corrected,
 counted in ``ECC_COUNT`` and written back corrected when the row is next
 written. A double error makes the request answer error, nothing is recorded,
-the sweep leaves the row as it is, and the event is counted. Signature rows
+the sweep leaves the row as it is, and the event is counted. ``ECC_COUNT``
+counts each request or sweep row that reads a row holding an error, once for
+each kind of error. Signature rows
 carry no code: bits [31:0] are the read set and [63:32] the write set.
 
 MBIST

@@ -528,8 +528,8 @@ Clocks and port budgets
 uncertainty. ``reg_clk`` runs at 5000 ps in the top only, asynchronous to
 ``clk``. In shift mode both run at 10,000 ps. Register-port control crosses to
 ``clk`` through two-flop synchronizers with its data held stable, and the core
-reset reaches the register side both as a synchronized level and as a toggle,
-so a short pulse is not missed. Each reset has its own synchronizer with
+reset reaches the register side through a reset synchronizer of its own on
+``reg_clk`` that asserts asynchronously, so a short pulse is not missed. Each reset has its own synchronizer with
 asynchronous assertion, which also forces the port handshake outputs low at
 once. What each reset does alone is given in the interface specification.
 
@@ -791,7 +791,8 @@ been displaced, the model accepts any outcome that it allows.
    * - bench run
      - checks
    * - ``workload``
-     - both ports busy with victims and sweeps, printing ``FIGURE
+     - both ports busy, spread evenly over the banks (each request's bank drawn
+       uniformly at random), with victims and sweeps, printing ``FIGURE
        requests_per_cycle`` over its steady window (at least 1.95), and giving
        the activity for power
    * - ``latency``
