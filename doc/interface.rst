@@ -417,6 +417,10 @@ Requests that meet
    * - first cycle after ``rst_n`` ends
      - ``req*_ready`` stays 0 until every bank has cleared its arrays, 256 to
        270 cycles; a request held valid meanwhile is taken then
+   * - ``reg_rst_n`` asserted during a register access
+     - the access is not acknowledged and its write or command may or may not
+       take effect; a command that the core domain has started runs to its end,
+       and the next access is served after it
    * - first cycle after ``reg_rst_n`` ends
      - a request held high is served once the reset synchronizer releases
 

@@ -1,6 +1,8 @@
 // Core side of the register port: the core-domain registers, MBIST control, array access
 // and ECC counters. An access is taken on the rising synchronized request and acknowledged
-// by a level that falls after the request falls. After a core reset a request that is
+// by a level that falls after the request falls. An access whose request falls before it
+// ends, as on a register-port reset, runs to its end without an acknowledge, and a request
+// that is high again by then is taken as a new access. After a core reset a request that is
 // still high is ignored until it falls, so an access that the register side has already
 // completed with an error cannot take effect late. MBIST and array commands first stop
 // the request ports, then check that no slot is busy and no request is outstanding.
@@ -183,7 +185,7 @@ module htm_home_reg_core (
           end
         end
         default: begin
-          ack_q <= 1'b1;
+          ack_q <= request_sync & ~armed_q;
           state_q <= IDLE;
         end
       endcase
