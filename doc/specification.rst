@@ -67,12 +67,12 @@ at which its response is valid on the pins.
      - work
    * - 0
      - top, north band
-     - input delay, two-entry skid stage, port register
+     - input delay, check register of the port
    * - 1
      - top, north band
      - bank decode, table check, slot open, row of older slots from the stored
        ages, write to the bank's route register for the port or to the table's
-       answer queue
+       answer queue, or to the port's wait queue when that place has no room
    * - 2
      - top, over the top row and the spine
      - route register to the input register of the bank, when the bank has a
@@ -319,9 +319,15 @@ Routing
 
 Each bank has one route register per port above its column. The two form a
 two-entry queue: the older entry goes to the bank first, and of two entries
-written in one cycle port 0's goes first. A port head advances when its route
-register for the addressed bank is free or being sent, so the two ports never
-compete for room. The route register drives the bank's request pins for one
+written in one cycle port 0's goes first. A port's head is its oldest checked
+request. It leaves when both places that its opcode can send it have room: the
+route register of the addressed bank (free or being sent) for a read, write or
+evict, and the port's answer queue for every opcode but evict. The two ports
+never compete for room. When the head cannot leave it waits in the
+port's two-entry wait queue with the table's result, and the requests behind
+it join the queue after their own checks, so a port's requests leave in the
+order taken. A port holds two requests at most, in its check register and its
+wait queue together, which is what its registered ready allows for. The route register drives the bank's request pins for one
 cycle per request credit, and the bank returns a credit as each request leaves
 its four-entry queue.
 
@@ -341,32 +347,48 @@ each slot, its state (free, open, retiring or aborted, as in the interface
 specification), its 16-bit age, flags for overflowed, marked, commit pending
 and commit failed, a wait counter, and a mask of the banks that have swept it.
 
-Both port heads are checked in one cycle, port 0 first, and port 1 sees port
-0's effect on the same slot. Each slot also repeats both checks from its own
-state, so its own changes do not wait for the select of the head's slot state.
-For each request the table compares the requester's age with the stored age of
-every other slot as 16-bit serial numbers, ties going to the lower slot, and
-sends the row of older slots with the request. A slot that port 0 opens in the same cycle is compared with port
-1's requester directly. The ``retiring`` and ``overflowed`` vectors reach all
+Every request is checked in the cycle after it is accepted, from its port's
+check register, whether or not it can leave the port then. The two ports'
+requests of one cycle are checked together, port 0 first, and port 1 sees port
+0's effect on the same slot, so the table takes effect in the order in which
+the requests were accepted. Each slot also repeats both checks from its own
+state, so its own changes do not wait for the select of the checked slot's
+state.
+As each port's head leaves, the table compares the requester's age with the
+stored age of every other slot as 16-bit serial numbers, ties going to the
+lower slot, and sends the row of older slots with the request. The row is
+taken when the request leaves and not at its check, so a slot that was freed
+and opened again by another transaction while the request waited is compared
+by its new age. A slot that port 0's check opens in the same cycle is compared
+with port 1's requester directly. The ``retiring`` and ``overflowed`` vectors reach all
 banks through one register, which placement copies beside each column.
 
-The requester's age is kept in the port stage beside each skid entry, so the
-compare starts from registers and not from the slot state and the stored-age
-select. It is looked up as the request enters: the age of an open in that
-cycle, else the stored age of an open slot, else the request's own age. While
-the request waits, an open of its slot replaces it with the opener's age and a
-free of its slot with the request's own age. In the retiring and aborted states
-the request does not reach a bank, so the value is not used there. For
-example, port 1 holds a read of free slot 7 with age 40 while port 0's read of
-slot 7 with age 38 opens it. Port 1's entry now holds 38, the stored age, which
-is what its check in the next cycle compares with.
+The requester's age is kept in the port beside the request, so the compare
+starts from registers and not from the slot state and the stored-age select.
+It is looked up as the request enters: the age of an open in that cycle, else
+the stored age of an open slot, else the request's own age. A request that
+joins the wait queue also takes an open of its slot in its check cycle. In the
+retiring and aborted states the request does not reach a bank, so the value is
+not used there. For example, port 1 takes a read of free slot 7 with age 40 in
+the cycle in which port 0's read of slot 7 with age 38 is checked and opens it.
+Port 1's check register then holds 38, which is what its row compares with.
 
-Commits and aborts need no bank, so the table takes their retire effects from
-the answer queue's room alone, without the bank's room. For the same reason the
-route decision of port 1 sees only port 0's retire on a shared slot, since an
-open does not change whether a read or write goes to a bank. Port 1's bit for a
-slot that port 0 opens in the same cycle is set from port 0's age whether or not
-port 0 goes ahead, because a slot that stays free holds nothing in any bank.
+The route decision of port 1 sees only port 0's retire on a shared slot, since
+an open does not change whether a read or write goes to a bank. When both
+ports' requests of one cycle are on the same free slot, port 0's check opens
+it, and port 1's request, which looked up its own age, takes port 1's row from
+port 0's. That row belongs to port 0's head only if port 0 has no request
+queued, so otherwise the top holds port 1's request back into its wait queue
+for a cycle. Port 1's bit for another slot that port 0's check opens in the
+same cycle is set from port 0's age, and a slot that port 1's check opens
+reaches every bank behind port 0's head, so it is never a holder for it.
+
+A checked read or write can wait in its port's wait queue or in a route
+register while its slot starts retiring. The bank then decides it with the
+state it sees, and a grant leaves a record that the sweep must find. The table
+therefore keeps a slot retiring while any checked read or write of it waits in
+a wait queue or a route register, from a register of those slots that the top
+sets a cycle after each such request is written.
 
 A response from a bank lands in registers of the bank's arrival stage at the
 top. The valid bit is a plain register that loads on every edge. A bank can

@@ -56,20 +56,31 @@ module htm_home (
 
   // request ports
   logic [1:0]                   port_accept;
+  logic [1:0]                   check_valid;
+  logic [1:0][63:0]             check_data;
+  logic [1:0][31:0]             check_slot_select;
+  logic [1:0]                   check_hold;
   logic [1:0]                   head_valid;
+  logic [1:0]                   head_queued;
   logic [1:0][63:0]             head_data;
   logic [1:0][31:0]             head_slot_select;
   logic [1:0][7:0]              head_bank_select;
   logic [1:0][15:0]             head_requester_age;
+  logic [1:0]                   head_to_bank;
+  logic [1:0][2:0]              head_status;
+  logic [1:0]                   head_commit;
+  logic [1:0][31:0]             port_waiting;
   logic [1:0]                   advance;
   logic [1:0]                   table_take;
   logic [1:0]                   bank_offer;
   logic                         ports_enable;
 
   // table check
+  logic [1:0][2:0]              check_op;
+  logic [1:0][4:0]              check_slot;
+  logic [1:0][15:0]             check_age;
   logic [1:0][2:0]              head_op;
   logic [1:0][4:0]              head_slot;
-  logic [1:0][15:0]             head_age;
   logic [1:0][1:0]              bank_op;
   logic [1:0]                   to_bank;
   logic [1:0][2:0]              table_status;
@@ -81,8 +92,9 @@ module htm_home (
   logic [1:0]                   needs_table;
   logic [1:0]                   table_load;
   logic [1:0]                   open_valid;
-  logic [31:0]                  slots_freeing;
   logic [511:0]                 slot_ages;
+  logic [31:0]                  slots_waiting_next;
+  logic [31:0]                  slots_waiting_q;
 
   // table state
   logic [31:0]                  retiring;
@@ -105,6 +117,7 @@ module htm_home (
   logic [7:0]                   route_valid;
   logic [7:0][ENTRY-1:0]        route_entry;
   logic [7:0]                   dispatch_busy;
+  logic [7:0][31:0]             dispatch_waiting;
 
   // bank outputs
   logic [7:0]                   bank_in_credit;
@@ -242,18 +255,29 @@ module htm_home (
     .req_ready       (req0_ready),
     .req_data        (req0_data),
     .accept          (port_accept[0]),
+    .check_valid     (check_valid[0]),
+    .check_data      (check_data[0]),
+    .check_slot_select(check_slot_select[0]),
+    .check_to_bank   (to_bank[0]),
+    .check_status    (table_status[0]),
+    .check_commit    (commit_answer[0]),
+    .check_hold      (check_hold[0]),
     .head_valid      (head_valid[0]),
+    .head_queued     (head_queued[0]),
     .head_data       (head_data[0]),
     .head_slot_select(head_slot_select[0]),
     .head_bank_select(head_bank_select[0]),
     .head_requester_age(head_requester_age[0]),
+    .head_to_bank    (head_to_bank[0]),
+    .head_status     (head_status[0]),
+    .head_commit     (head_commit[0]),
     .head_take       (advance[0]),
+    .slots_waiting   (port_waiting[0]),
     .slots_open      (slots_open),
     .slot_ages       (slot_ages),
-    .slots_freeing   (slots_freeing),
     .open_valid      (open_valid),
-    .open_slot       (head_slot),
-    .open_age        (head_age)
+    .open_slot       (check_slot),
+    .open_age        (check_age)
   );
 
   htm_home_port u_port1 (
@@ -264,28 +288,49 @@ module htm_home (
     .req_ready       (req1_ready),
     .req_data        (req1_data),
     .accept          (port_accept[1]),
+    .check_valid     (check_valid[1]),
+    .check_data      (check_data[1]),
+    .check_slot_select(check_slot_select[1]),
+    .check_to_bank   (to_bank[1]),
+    .check_status    (table_status[1]),
+    .check_commit    (commit_answer[1]),
+    .check_hold      (check_hold[1]),
     .head_valid      (head_valid[1]),
+    .head_queued     (head_queued[1]),
     .head_data       (head_data[1]),
     .head_slot_select(head_slot_select[1]),
     .head_bank_select(head_bank_select[1]),
     .head_requester_age(head_requester_age[1]),
+    .head_to_bank    (head_to_bank[1]),
+    .head_status     (head_status[1]),
+    .head_commit     (head_commit[1]),
     .head_take       (advance[1]),
+    .slots_waiting   (port_waiting[1]),
     .slots_open      (slots_open),
     .slot_ages       (slot_ages),
-    .slots_freeing   (slots_freeing),
     .open_valid      (open_valid),
-    .open_slot       (head_slot),
-    .open_age        (head_age)
+    .open_slot       (check_slot),
+    .open_age        (check_age)
   );
 
-  // Table check and routing. Each port has its own route register in every bank, so the
-  // two heads never compete for room. A head advances when both places that its opcode
-  // can send it have room, so advance does not wait for the table check. The table's
-  // side of that is table_take, which is all that commits and aborts wait for.
+  // Table check and routing. Every request is checked in the cycle after it is taken, port
+  // 0's before port 1's, and its head then leaves when both places that its opcode can send
+  // it have room. Each port has its own route register in every bank, so the two heads never
+  // compete for room.
+  //
+  // Port 1's request waits for a cycle when it is checked on the same slot as port 0's while
+  // port 0's head is an older, queued request. Port 0's check may open the slot, and port 1's
+  // row of older slots then needs port 0's age as the requester age, which it takes on the
+  // way into its queue.
+  assign check_hold[0] = 1'b0;
+  assign check_hold[1] = check_valid[0] & check_valid[1] & check_slot[0] == check_slot[1] & head_queued[0];
+
   for (genvar p = 0; p < 2; p++) begin : g_head
+    assign check_op[p] = check_data[p][63:61];
+    assign check_slot[p] = check_data[p][60:56];
+    assign check_age[p] = check_data[p][55:40];
     assign head_op[p] = head_data[p][63:61];
     assign head_slot[p] = head_data[p][60:56];
-    assign head_age[p] = head_data[p][55:40];
     assign bank_op[p] = (head_op[p] == 3'd4) ? 2'd2 : {1'b0, head_op[p][0]};
     assign dispatch_entry[p] = {bank_op[p], 1'(p), head_data[p][39:35], head_slot[p], head_data[p][34:3], older[p]};
     assign bank_room[p] = (port_room[p] & head_bank_select[p]) != 8'd0;
@@ -295,25 +340,41 @@ module htm_home (
     assign bank_offer[p] = table_take[p] & needs_bank[p];
     assign advance[p] = table_take[p] & (bank_room[p] | ~needs_bank[p]);
     assign table_load[p] = advance[p] & needs_table[p];
-    assign table_enter[p] = advance[p] & ~to_bank[p];
+    assign table_enter[p] = advance[p] & ~head_to_bank[p];
+  end
+
+  // Slots with a checked read or write on its way to a bank, which the table does not free
+  always_comb begin
+    slots_waiting_next = port_waiting[0] | port_waiting[1];
+    for (int b = 0; b < 8; b++) begin
+      slots_waiting_next = slots_waiting_next | dispatch_waiting[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset | slots_waiting_q != slots_waiting_next) begin
+      slots_waiting_q <= core_reset ? 32'd0 : slots_waiting_next;
+    end
   end
 
   htm_home_table u_table (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .check_op          (head_op),
-    .check_slot        (head_slot),
-    .check_slot_select (head_slot_select),
-    .check_age         (head_age),
-    .check_requester_age(head_requester_age),
-    .advance           (advance),
-    .table_take        (table_take),
+    .check_op          (check_op),
+    .check_slot        (check_slot),
+    .check_slot_select (check_slot_select),
+    .check_age         (check_age),
+    .check_valid       (check_valid),
+    .slots_waiting     (slots_waiting_q),
+    .head_op           (head_op),
+    .head_slot         (head_slot),
+    .head_slot_select  (head_slot_select),
+    .head_requester_age(head_requester_age),
     .to_bank           (to_bank),
     .table_status      (table_status),
     .commit_answer     (commit_answer),
     .older             (older),
     .open_valid        (open_valid),
-    .slots_freeing     (slots_freeing),
     .slot_ages         (slot_ages),
     .bank_abort        (bank_abort),
     .bank_marks        (bank_marks),
@@ -361,14 +422,15 @@ module htm_home (
       .clk        (clk),
       .rst_n      (core_rst_n),
       .offer      (dispatch_offer[b]),
-      .to_bank    (to_bank),
+      .to_bank    (head_to_bank),
       .entry0     (dispatch_entry[0]),
       .entry1     (dispatch_entry[1]),
       .room       (dispatch_room[b]),
       .in_credit  (bank_in_credit[b]),
       .route_valid(route_valid[b]),
       .route_entry(route_entry[b]),
-      .busy       (dispatch_busy[b])
+      .busy       (dispatch_busy[b]),
+      .waiting    (dispatch_waiting[b])
     );
   end
 
@@ -789,7 +851,7 @@ module htm_home (
       .abort_on_nack     (abort_on_nack),
       .abort_on_wait_nack(abort_on_wait_nack),
       .retire_take       (retire_take),
-      .retire_slot       (head_slot),
+      .retire_slot       (check_slot),
       .effect_abort      (effect_abort[b]),
       .effect_marks      (effect_marks[b]),
       .effect_grant      (effect_grant[b]),
@@ -830,8 +892,8 @@ module htm_home (
       .rst_n        (core_rst_n),
       .load         (table_load[p]),
       .enter        (table_enter[p]),
-      .enter_status (table_status[p]),
-      .enter_commit (commit_answer[p]),
+      .enter_status (head_status[p]),
+      .enter_commit (head_commit[p]),
       .enter_slot   (head_slot[p]),
       .enter_id     (head_data[p][39:35]),
       .enter_line   (head_data[p][34:0]),

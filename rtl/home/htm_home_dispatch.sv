@@ -24,7 +24,8 @@ module htm_home_dispatch #(
   input  logic             in_credit,
   output logic             route_valid,
   output logic [WIDTH-1:0] route_entry,
-  output logic             busy
+  output logic             busy,
+  output logic [31:0]      waiting
 );
 
   logic             reset;
@@ -107,5 +108,9 @@ module htm_home_dispatch #(
   assign route_valid = send;
   assign route_entry = pick1 ? route1_q : route0_q;
   assign busy = valid_q != 2'd0 | credit_q != 3'(CREDITS);
+
+  // Slots of the reads and writes held here, which the table must not free yet
+  assign waiting = ((valid_q[0] & route0_q[WIDTH-1:WIDTH-2] != 2'd2) ? 32'd1 << route0_q[WIDTH-9:WIDTH-13] : 32'd0)
+                   | ((valid_q[1] & route1_q[WIDTH-1:WIDTH-2] != 2'd2) ? 32'd1 << route1_q[WIDTH-9:WIDTH-13] : 32'd0);
 
 endmodule

@@ -1,30 +1,34 @@
-// Transaction table: the state, age and flags of the 32 slots. Both port heads are checked
-// in one cycle against the state before it, and port 1's check is patched when port 0
-// advances on the same slot. The row of slots older than a requester is compared afresh
-// from the stored ages for every request, against the requester age that the port stage
-// keeps, so no age matrix is kept. Bank responses from the arrival stage are applied after
-// both ports, so a commit and a bank abort of one slot in one cycle answer the commit
-// aborted without a pulse on abort_slots.
+// Transaction table: the state, age and flags of the 32 slots. Each port's request is
+// checked in the cycle after it is taken, both in one cycle against the state before it,
+// and port 1's check is patched when port 0's request is on the same slot. The row of slots
+// older than a requester is compared afresh from the stored ages as each port's head leaves,
+// against the requester age that the port stage keeps, so no age matrix is kept. Bank responses from
+// the arrival stage are applied after both ports, so a commit and a bank abort of one slot
+// in one cycle answer the commit aborted without a pulse on abort_slots.
 module htm_home_table (
   input  logic              clk,
   input  logic              rst_n,
 
-  // table check of both port heads
+  // table check of both ports' requests
+  input  logic [1:0]        check_valid,
   input  logic [1:0][2:0]   check_op,
   input  logic [1:0][4:0]   check_slot,
   input  logic [1:0][31:0]  check_slot_select,
   input  logic [1:0][15:0]  check_age,
-  input  logic [1:0][15:0]  check_requester_age,
-  input  logic [1:0]        advance,
-  input  logic [1:0]        table_take,
+  input  logic [31:0]       slots_waiting,
+
+  // row of older slots for both port heads
+  input  logic [1:0][2:0]   head_op,
+  input  logic [1:0][4:0]   head_slot,
+  input  logic [1:0][31:0]  head_slot_select,
+  input  logic [1:0][15:0]  head_requester_age,
   output logic [1:0]        to_bank,
   output logic [1:0][2:0]   table_status,
   output logic [1:0]        commit_answer,
   output logic [1:0][31:0]  older,
 
-  // opens and frees in this cycle, and the stored ages, for the ports' requester ages
+  // opens in this cycle and the stored ages, for the ports' requester ages
   output logic [1:0]        open_valid,
-  output logic [31:0]       slots_freeing,
   output logic [511:0]      slot_ages,
 
   // arrival effects
@@ -199,12 +203,10 @@ module htm_home_table (
 
   // Port 1 sees port 0's effect on a shared slot. Both ports then hold the same slot state,
   // so the patched check starts from port 1's own select and not from port 0's result.
-  // Commits and aborts need no bank, so whether they go ahead follows from the table's
-  // room alone. Only an open waits for the bank's room.
   assign shared_slot = check_slot[1] == check_slot[0];
   assign patched_check0 = check(check_op[0], slot_state[1]);
-  assign retire_patch = table_take[0] & shared_slot & (patched_check0.retires | patched_check0.closes);
-  assign open_patch = advance[0] & shared_slot & patched_check0.opens;
+  assign retire_patch = check_valid[0] & shared_slot & (patched_check0.retires | patched_check0.closes);
+  assign open_patch = check_valid[0] & shared_slot & patched_check0.opens;
 
   always_comb begin
     seen_state[1] = slot_state[1];
@@ -229,26 +231,25 @@ module htm_home_table (
   assign closes = {check1.closes, check0.closes};
   assign commits = {check1.commits, check0.commits};
   assign commit_answer = commits;
-  assign open_valid = advance & opens;
+  assign open_valid = check_valid & opens;
 
   // Commits and aborts retire or close every open or aborted slot that they reach
   assign retire_op[0] = check_op[0] == OP_COMMIT | check_op[0] == OP_ABORT;
   assign retire_op[1] = check_op[1] == OP_COMMIT | check_op[1] == OP_ABORT;
-  assign retire_take = table_take & retire_op;
+  assign retire_take = check_valid & retire_op;
 
-  // Port 1 compares with port 0's own age for a slot that port 0 opens. If port 0 does not
-  // go ahead, that slot stays free and holds nothing in any bank, so its bit is not used,
-  // and the bank's room need not be waited for.
-  assign port0_older = is_older(check_age[0], check_slot[0], check_requester_age[1], check_slot[1]);
+  // Port 1 compares with port 0's own age for a slot that port 0 opens
+  assign port0_older = is_older(check_age[0], check_slot[0], head_requester_age[1], head_slot[1]);
 
-  // Older rows sent with the requests. Port 1's requests reach every bank behind port 0's,
-  // so a slot that port 1 opens in this cycle can never be a holder for port 0's request.
-  // When port 0 opens port 1's slot, both requesters have port 0's age and the same row.
+  // Older rows sent with the heads. A slot that port 1's check opens in this cycle reaches
+  // every bank behind port 0's head, so it can never be a holder for that request. When port
+  // 0's check opens port 1's slot, port 0's head is that request (the top holds port 1's
+  // back otherwise), and both requesters have port 0's age and the same row.
   assign row[0] = own_row0;
-  assign row1_patch = advance[0] & (check_slot_select[0] & check_slot_select[1] & opens0) != 32'd0;
+  assign row1_patch = check_valid[0] & (check_slot_select[0] & head_slot_select[1] & opens0) != 32'd0;
   assign row[1] = row1_patch ? own_row0 : base_row1;
-  assign older[0] = (check_op[0] == OP_EVICT) ? 32'd0 : row[0];
-  assign older[1] = (check_op[1] == OP_EVICT) ? 32'd0 : row[1];
+  assign older[0] = (head_op[0] == OP_EVICT) ? 32'd0 : row[0];
+  assign older[1] = (head_op[1] == OP_EVICT) ? 32'd0 : row[1];
 
   // The wait limit is copied beside the slots. A write takes effect one cycle later.
   assign limit_change = reset | wait_limit_q != wait_limit;
@@ -284,7 +285,7 @@ module htm_home_table (
     logic        pulse_next;
     logic        committed_q;
     logic [1:0]  hit;
-    logic [1:0]  take_hit;
+    logic        freeing;
     check_t      local0;
     check_t      local1;
     logic [1:0]  seen1;
@@ -297,10 +298,8 @@ module htm_home_table (
     logic        stays;
     logic        wait_clear;
 
-    assign hit[0] = advance[0] & check_slot_select[0][s];
-    assign hit[1] = advance[1] & check_slot_select[1][s];
-    assign take_hit[0] = table_take[0] & check_slot_select[0][s];
-    assign take_hit[1] = table_take[1] & check_slot_select[1][s];
+    assign hit[0] = check_valid[0] & check_slot_select[0][s];
+    assign hit[1] = check_valid[1] & check_slot_select[1][s];
     // Both checks again from this slot's own state, with port 0's effect on port 1 patched
     // in here. A head's select picks exactly this slot, so the slot's own effects do not
     // wait for the 32-way state select.
@@ -311,16 +310,16 @@ module htm_home_table (
       if (hit[0] & local0.opens) begin
         seen1 = OPEN;
       end
-      if (take_hit[0] & (local0.retires | local0.closes)) begin
+      if (hit[0] & (local0.retires | local0.closes)) begin
         seen1 = RETIRING;
       end
     end
 
     assign local1 = check(check_op[1], seen1);
     assign open_slot = (hit[0] & local0.opens) | (hit[1] & local1.opens);
-    assign retire = (take_hit[0] & local0.retires) | (take_hit[1] & local1.retires);
-    assign close = (take_hit[0] & local0.closes) | (take_hit[1] & local1.closes);
-    assign commit = (take_hit[0] & local0.commits) | (take_hit[1] & local1.commits);
+    assign retire = (hit[0] & local0.retires) | (hit[1] & local1.retires);
+    assign close = (hit[0] & local0.closes) | (hit[1] & local1.closes);
+    assign commit = (hit[0] & local0.commits) | (hit[1] & local1.commits);
     assign opens0[s] = local0.opens;
     assign decided = (decide_valid[0] & decide_slot[0] == 5'(s)) | (decide_valid[1] & decide_slot[1] == 5'(s));
 
@@ -356,7 +355,7 @@ module htm_home_table (
         pending_next = 1'b0;
       end
 
-      if (state_q == RETIRING && swept_q == 8'hff && !pending_q) begin
+      if (freeing) begin
         state_next = FREE;
       end
     end
@@ -436,10 +435,10 @@ module htm_home_table (
     assign abort_on_wait_nack[s] = state_q[0] & at_limit_q & limit_set_q;
 
     // Row of the slots older than each requester
-    assign own_row0[s] = ~check_slot_select[0][s] & is_older(age_q, 5'(s), check_requester_age[0], check_slot[0]);
-    assign base_row1[s] = ~check_slot_select[1][s]
-                          & ((local0.opens & check_slot_select[0][s])
-                             ? port0_older : is_older(age_q, 5'(s), check_requester_age[1], check_slot[1]));
+    assign own_row0[s] = ~head_slot_select[0][s] & is_older(age_q, 5'(s), head_requester_age[0], head_slot[0]);
+    assign base_row1[s] = ~head_slot_select[1][s]
+                          & ((hit[0] & local0.opens)
+                             ? port0_older : is_older(age_q, 5'(s), head_requester_age[1], head_slot[1]));
 
     // The settle window must cover the path from a retire to the last bank decision made
     // with the old retiring vector, so no bank abort may meet a commit answered committed.
@@ -464,7 +463,9 @@ module htm_home_table (
     assign commit_failed[s] = failed_q;
     assign abort_pulse[s] = pulse_q;
     assign slots_open[s] = state_q == OPEN;
-    assign slots_freeing[s] = state_q == RETIRING & swept_q == 8'hff & ~pending_q;
+    // A slot is freed once every bank has swept it, its commit is answered and none of its
+    // checked reads or writes still waits to reach a bank
+    assign freeing = state_q == RETIRING & swept_q == 8'hff & ~pending_q & ~slots_waiting[s];
   end
 
   assign retiring = state_high;
