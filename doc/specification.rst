@@ -828,7 +828,9 @@ been displaced, the model accepts any outcome that it allows.
      - same-set requests one to three slots apart, both ports on one line, a
        victim looked up at once, commit against a bank abort, retiring
        requesters, writer mode, a one-bank transaction committed three times
-       with the other banks asleep in between
+       with the other banks asleep in between, and requests that wait at their
+       port after they are taken (for room in the answer queue or the route
+       register) while later requests of the other port change their slot
    * - ``review``
      - the cases S1 to S6 of the design review
    * - ``registers``
@@ -837,7 +839,9 @@ been displaced, the model accepts any outcome that it allows.
    * - ``resets``
      - each reset alone in mid-traffic, with an access in the first cycle after
        it ends; a core reset pulse shorter than one clock cycle, with the banks
-       idle and in mid-traffic, with a request offered from the next cycle
+       idle and in mid-traffic, with a request offered from the next cycle; a
+       register port reset while the core side runs an array read or an MBIST
+       start, with an access of ``CONTROL`` raised as it ends
    * - ``idle``, ``partial``, ``stalls``
      - idle, partial load, and both response channels held back
 

@@ -491,6 +491,17 @@ module htm_home_tb;
       if (item.core >= 0 && item.op == OP_COMMIT) safety.commit_accepted(s, cycle);
       if (item.core >= 0 && item.op == OP_ABORT) safety.abort_accepted(s, cycle);
     end else begin
+      // A read or write of this slot still in flight meets the bank with the slot retiring or
+      // not, so it may also be answered nack_retiring, and any record it leaves is swept.
+      if ((item.op == OP_COMMIT || item.op == OP_ABORT) && model.state[item.slot] == SLOT_OPEN) begin
+        for (int q = 0; q < 2; q++) begin
+          for (int i = 0; i < 32; i++) begin
+            if (outstanding[q][i].valid && outstanding[q][i].item.core == -1 && outstanding[q][i].item.slot == item.slot
+                && (outstanding[q][i].item.op == OP_READ || outstanding[q][i].item.op == OP_WRITE)
+                && !outstanding[q][i].prediction.from_table) outstanding[q][i].prediction.mask |= M_NACK_RETIRING;
+          end
+        end
+      end
       entry.prediction = model.predict(item.op, item.slot, item.age, item.line, cycle);
       if (item.race) begin
         if (item.op == OP_COMMIT) entry.prediction.mask |= M_COMMITTED | M_ABORTED;
@@ -711,8 +722,9 @@ module htm_home_tb;
   bit [1:0] reset_level;
   real reset_delay[2];
   real core_pulse_width = 0.0;
+  real reg_pulse_width = 0.0;
 
-  // with a pulse width, rst_n goes back to its old level that much later
+  // with a pulse width, the pin goes back to its old level that much later
   initial begin
     forever begin
       @(posedge clk);
@@ -734,6 +746,10 @@ module htm_home_tb;
       if (reset_asked[1] != reset_served[1]) begin
         #(reset_delay[1]);
         reg_rst_n = reset_level[1];
+        if (reg_pulse_width > 0.0) begin
+          #(reg_pulse_width);
+          reg_rst_n = !reset_level[1];
+        end
         reset_served[1] = reset_asked[1];
       end
     end
@@ -1853,6 +1869,175 @@ module htm_home_tb;
       drains_during_sweep(8'hC4, 100);
       for (int bank = 0; bank < BANKS; bank++) drains_during_sweep(8'h5E ^ 8'(bank * 43), 16 * bank, bank);
       sweep_under_flood();
+      checked_after_acceptance();
+    endtask
+
+    // Slot state after a sweep: neither open nor retiring within limit cycles
+    task expect_swept_free(int slot, int limit, string what);
+      bit [31:0] open;
+      bit [31:0] retiring;
+      bit [1:0] left;
+      longint start;
+      start = cycle;
+      left = 2'b11;
+      while (left != 2'b00 && cycle - start < limit) begin
+        wait_cycles(50);
+        reg_read(R_SLOTS_OPEN, open);
+        reg_read(R_SLOTS_RETIRING, retiring);
+        left = {retiring[slot], open[slot]};
+      end
+      if (left[0]) fail($sformatf("%s: slot %0d still in SLOTS_OPEN %0d cycles later", what, slot, cycle - start));
+      else if (left[1]) fail($sformatf("%s: slot %0d still in SLOTS_RETIRING %0d cycles later", what, slot, cycle - start));
+    endtask
+
+    // Slot state and age are checked in the cycle after a request is taken, port 0 before
+    // port 1, also while the request then waits at its port for room in the answer queue or
+    // the route register. Each case makes a head wait in that way.
+    task checked_after_acceptance();
+      int r;
+      int o;
+      int s;
+      int t;
+      int p;
+      int f;
+      int w;
+      int h;
+      int hw;
+      int he;
+      int hc;
+      int ha;
+      int hl;
+      int status;
+      int closers[10];
+      bit [31:0] open;
+      bit [34:0] x_line;
+      bit [15:0] age;
+      longint base;
+
+      // Case A: port 1's write that opens S waits a cycle for room in its answer queue, full of
+      // nack_retiring answers, and an abort or commit of S is taken on port 0 one cycle after
+      // the write. S must retire, and be free once swept.
+      for (int variant = 0; variant < 2; variant++) begin
+        string closer;
+        string what;
+        closer = variant == 0 ? "abort" : "commit";
+        what = {"case A, ", closer, " one cycle after the write that opens its slot"};
+        recycle();
+        take_slot(r);
+        take_slot(o);
+        take_slot(s);
+        age = new_age();
+        single(1, OP_READ, r, age, fresh_line(3), status);
+        single(1, OP_COMMIT, r, age, '0, status);
+        open_slot(o, age + 16'd1);
+        base = cycle + 2;
+        h = push(1, OP_READ, o, age + 16'd1, fresh_line(4), base);
+        for (int i = 0; i < 9; i++) h = push(1, OP_READ, r, age, fresh_line(5), base + 1 + i);
+        hw = push(1, OP_WRITE, s, age + 16'd2, fresh_line(6), base + 10);
+        hc = push(0, variant == 0 ? OP_ABORT : OP_COMMIT, s, age + 16'd2, '0, base + 11);
+        settle();
+        if (!result_accept.exists(hw) || !result_accept.exists(hc) || result_accept[hc] != result_accept[hw] + 1)
+          fail($sformatf("%s: setup, the write and the %s not taken one cycle apart", what, closer));
+        expect_handle(hw, M_GRANT | M_NACK_RETIRING, what);
+        expect_handle(hc, variant == 0 ? M_ABORTED : M_COMMITTED, what);
+        reg_read(R_SLOTS_OPEN, open);
+        if (open[s]) begin
+          fail($sformatf("%s: slot %0d open after its %s was answered (SLOTS_OPEN 0x%08h)", what, s, closer, open));
+          // closes the slot that the table left open, so that later cases start clean
+          h = push(0, OP_COMMIT, s, age + 16'd2, '0, cycle + 1, 1'b1);
+          settle();
+        end else begin
+          expect_swept_free(s, 3000, what);
+        end
+      end
+
+      // Case B: port 1's evict waits in its route register of a bank whose request credits port
+      // 0 keeps busy, so port 1's write behind it waits at the head while port 0 takes a commit
+      // of the writer. The write was taken with its slot open, so it goes to the bank behind
+      // the evict and is answered after it. Four to six reads fill the credits.
+      recycle();
+      take_slot(p);
+      age = new_age();
+      open_slot(p, age);
+      for (int reads = 4; reads <= 6; reads++) begin
+        string what;
+        what = $sformatf("case B, %0d reads ahead", reads);
+        take_slot(t);
+        open_slot(t, age + 16'd1);
+        base = cycle + 2;
+        for (int i = 0; i < reads; i++) h = push(0, OP_READ, p, age, fresh_line(2), base + i);
+        he = push(1, OP_EVICT, 0, '0, fresh_line(2), base + reads - 1);
+        hw = push(1, OP_WRITE, t, age + 16'd1, fresh_line(2), base + reads);
+        hc = push(0, OP_COMMIT, t, age + 16'd1, '0, base + reads + 1);
+        settle();
+        if (!result_accept.exists(he) || !result_accept.exists(hw) || !result_accept.exists(hc)
+            || result_accept[hw] != result_accept[he] + 1 || result_accept[hc] != result_accept[hw] + 1)
+          fail($sformatf("%s: setup, the evict, the write and the commit not taken in consecutive cycles", what));
+        expect_handle(hw, M_GRANT | M_NACK_RETIRING, {what, ", write taken a cycle before its commit"});
+        if (result_cycle.exists(hw) && result_cycle.exists(he) && result_cycle[hw] <= result_cycle[he])
+          fail($sformatf("%s: write answered %s at cycle %0d, before the evict taken a cycle ahead of it to its bank (cycle %0d)",
+                         what, status_name(3'(result_status[hw])), result_cycle[hw], result_cycle[he]));
+      end
+
+      // Case C: port 0's answer queue is full while its response channel is held, so its read
+      // that opens F waits at the head; port 1 then takes a read of F with a younger age. F
+      // opened with the age of port 0's read, older than W, so W's write of the line nacks.
+      recycle();
+      for (int i = 0; i < 10; i++) take_slot(closers[i]);
+      take_slot(f);
+      take_slot(w);
+      age = new_age();
+      x_line = fresh_line(6);
+      rsp_hold_low[0] = 1'b1;
+      base = cycle + 2;
+      for (int i = 0; i < 10; i++) h = push(0, OP_COMMIT, closers[i], age, '0, base + i);
+      ha = push(0, OP_READ, f, age, fresh_line(1), base + 10);
+      hl = push(1, OP_READ, f, age + 16'd14, x_line, base + 12);
+      while (!result_accept.exists(hl) && cycle < base + 40) wait_cycles(1);
+      hw = push(0, OP_WRITE, w, age + 16'd7, x_line, cycle + 1);
+      wait_cycles(30);
+      rsp_hold_low[0] = 1'b0;
+      settle();
+      if (!result_accept.exists(ha) || !result_accept.exists(hl) || result_accept[ha] >= result_accept[hl])
+        fail("case C: setup, the read that opens the slot not taken before port 1's read");
+      expect_handle(ha, M_GRANT, "case C, read that opens its slot while it waits at port 0");
+      expect_handle(hl, M_GRANT, "case C, port 1 read of a slot opened by a waiting read");
+      expect_handle(hw, M_NACK_CONFLICT, "case C, write of a line read by an older slot opened by a waiting read");
+      // the model is brought in line with an abort that it did not expect, so later cases start clean
+      if (pulse_count[f] != 0) begin
+        fail($sformatf("case C: slot %0d aborted, though its age is that of its first request", f));
+        model.enter_aborted(f, cycle, 1'b0);
+      end
+
+      // Case D: port 0's read that opens F waits a cycle for room in its answer queue, beside a
+      // write of the same line by W on port 1 in the same cycle. Port 0 is decided first, so the
+      // older read is granted and the write nacks.
+      recycle();
+      take_slot(r);
+      take_slot(o);
+      take_slot(f);
+      take_slot(w);
+      age = new_age();
+      single(0, OP_READ, r, age, fresh_line(3), status);
+      single(0, OP_COMMIT, r, age, '0, status);
+      open_slot(o, age + 16'd1);
+      open_slot(w, age + 16'd14);
+      x_line = fresh_line(7);
+      base = cycle + 2;
+      h = push(0, OP_READ, o, age + 16'd1, fresh_line(4), base);
+      for (int i = 0; i < 9; i++) h = push(0, OP_READ, r, age, fresh_line(5), base + 1 + i);
+      ha = push(0, OP_READ, f, age, x_line, base + 10);
+      hw = push(1, OP_WRITE, w, age + 16'd14, x_line, base + 10);
+      settle();
+      if (!result_accept.exists(ha) || !result_accept.exists(hw) || result_accept[ha] != result_accept[hw])
+        fail("case D: setup, the read and the write not taken in one cycle");
+      expect_handle(ha, M_GRANT, "case D, port 0 read that opens its slot, beside a port 1 write of its line");
+      expect_handle(hw, M_NACK_CONFLICT, "case D, port 1 write beside an older port 0 read of its line");
+      if (pulse_count[w] != 0) begin
+        fail($sformatf("case D: slot %0d aborted by a read decided after its write", w));
+        model.enter_aborted(w, cycle, 1'b0);
+      end
+      recycle();
     endtask
 
     // A full set takes a fifth line, and a lookup of one of the four old lines follows one issue
@@ -3319,6 +3504,55 @@ module htm_home_tb;
       recycle();
     endtask
 
+    // A register port reset while the core side still runs a command, and an access of
+    // CONTROL raised at the first falling edge of reg_clk after the reset ends. The command
+    // starts at T, when reg_req rises, and the request falls at the last falling edge before
+    // the reset at T + offset, which lasts width. The new access must run and answer for
+    // itself, not with the acknowledge of the command that the reset ended.
+    task reset_during_command(bit [9:0] command, bit [31:0] command_data, real offset, real width, bit write_next,
+                              string what);
+      bit [31:0] value;
+      bit acked;
+      int guard;
+      reg_write_word(R_CONTROL, 32'h40);
+      reg_port_step(REG_STEP_RAISE, 1'b1, command, command_data);
+      reg_pulse_width = width;
+      reset_level[1] = 1'b0;
+      reset_delay[1] = offset - 2.5;
+      reset_asked[1]++;
+      repeat (int'($floor(offset / 5.0)) - 1) @(negedge reg_clk);
+      #0.1;
+      reg_port_step(REG_STEP_LOWER, 1'b0, '0, '0);
+      wait (reset_served[1] == reset_asked[1]);
+      reg_pulse_width = 0.0;
+      reg_port_step(REG_STEP_RAISE, write_next, R_CONTROL, 32'h2D);
+
+      guard = 0;
+      do begin
+        @(posedge reg_clk);
+        guard++;
+      end while (!reg_ack && guard < 100);
+      acked = reg_ack;
+      value = reg_rdata;
+      reg_port_step(REG_STEP_LOWER, 1'b0, '0, '0);
+      guard = 0;
+      do begin
+        @(posedge reg_clk);
+        guard++;
+      end while (reg_ack && guard < 100);
+      if (!acked) fail($sformatf("%s, reset of %0.1f ns at %0.1f ns: access of CONTROL after the reset not acknowledged", what,
+                                 width, offset));
+      else if (!write_next && value != 32'h40)
+        fail($sformatf("%s, reset of %0.1f ns at %0.1f ns: CONTROL read after the reset returns 0x%08h, holds 0x00000040", what,
+                       width, offset, value));
+      if (reg_ack) fail($sformatf("%s: reg_ack stays high after the request fell", what));
+      if (write_next)
+        reg_expect(R_CONTROL, 32'hFF, 32'h2D, $sformatf("%s, reset of %0.1f ns at %0.1f ns: CONTROL written after the reset", what,
+                                                         width, offset));
+      reg_expect(R_REG_STATUS, 32'h2, 32'h0, $sformatf("%s, reset of %0.1f ns at %0.1f ns: REG_STATUS access error", what, width,
+                                                       offset));
+    endtask
+
     task test_resets();
       bit [31:0] value;
       int h;
@@ -3425,6 +3659,38 @@ module htm_home_tb;
       if (value[7:0] != 8'd55 && value[7:0] != 8'd91) fail($sformatf("CONTROL reads %0d after a register reset", value[7:0]));
       wait_cycles(300);
       stop_generated();
+      reg_write_word(R_CONTROL, CONTROL_RESET);
+
+      // Register reset while an array read runs on the core side. The new access reaches the
+      // core side before the read has ended when the reset comes about 13 to 16 ns after the
+      // start, so the steps cover that window and a little on each side.
+      recycle();
+      reg_write_word(R_ARRAY_ADDR, 32'h0000_3000 | 32'h5A);
+      for (real offset = 11.3; offset < 17.5; offset += 1.0) begin
+        for (real width = 1.0; width < 4.5; width += 1.5)
+          reset_during_command(R_ARRAY_CMD, 32'd1, offset, width, 1'b0,
+                               "register reset during an array read, CONTROL read after it");
+        reset_during_command(R_ARRAY_CMD, 32'd1, offset, 2.5, 1'b1, "register reset during an array read, CONTROL written after it");
+      end
+
+      // the same during an MBIST start, of which only the first runs and the rest are refused
+      for (real offset = 12.3; offset < 15.5; offset += 1.0)
+        reset_during_command(R_MBIST_CTRL, 32'd1, offset, 2.5, 1'b0,
+                             "register reset during an MBIST start, CONTROL read after it");
+      begin
+        int polls;
+        bit [31:0] mbist;
+        polls = 0;
+        mbist = 32'h1;
+        while (mbist[0] && polls < 200) begin
+          reg_read(R_MBIST_CTRL, mbist);
+          polls++;
+        end
+        if (mbist[0]) fail("MBIST started before a register reset still busy after 200 register reads");
+      end
+      reg_expect(R_MBIST_RESULT, 32'hFFFF, 32'h00FF, "MBIST started before a register reset: done on all banks, none failed");
+      wait_ready();
+      model.clear_arrays();
       reg_write_word(R_CONTROL, CONTROL_RESET);
     endtask
 
