@@ -326,8 +326,11 @@ evict, and the port's answer queue for every opcode but evict. The two ports
 never compete for room. When the head cannot leave it waits in the
 port's two-entry wait queue with the table's result, and the requests behind
 it join the queue after their own checks, so a port's requests leave in the
-order taken. A port holds two requests at most, in its check register and its
-wait queue together, which is what its registered ready allows for. The route register drives the bank's request pins for one
+order taken. Two requests for one bank that the ports take in the same cycle
+are tied: port 1's leaves no earlier than port 0's, so that the bank decides
+port 0's first, and two entries written in one cycle go to the bank in port
+order. A port holds two requests at most, in its check register and its wait
+queue together, which is what its registered ready allows for. The route register drives the bank's request pins for one
 cycle per request credit, and the bank returns a credit as each request leaves
 its four-entry queue.
 

@@ -60,6 +60,10 @@ module htm_home (
   logic [1:0][63:0]             check_data;
   logic [1:0][31:0]             check_slot_select;
   logic [1:0]                   check_hold;
+  logic                         check_pair;
+  logic                         order_hold;
+  logic [1:0]                   head_tie;
+  logic [1:0]                   ties_behind;
   logic [1:0]                   head_valid;
   logic [1:0]                   head_queued;
   logic [1:0][63:0]             head_data;
@@ -262,8 +266,11 @@ module htm_home (
     .check_status    (table_status[0]),
     .check_commit    (commit_answer[0]),
     .check_hold      (check_hold[0]),
+    .check_tie       (check_pair),
     .head_valid      (head_valid[0]),
     .head_queued     (head_queued[0]),
+    .head_tie        (head_tie[0]),
+    .ties_behind     (ties_behind[0]),
     .head_data       (head_data[0]),
     .head_slot_select(head_slot_select[0]),
     .head_bank_select(head_bank_select[0]),
@@ -295,8 +302,11 @@ module htm_home (
     .check_status    (table_status[1]),
     .check_commit    (commit_answer[1]),
     .check_hold      (check_hold[1]),
+    .check_tie       (check_pair),
     .head_valid      (head_valid[1]),
     .head_queued     (head_queued[1]),
+    .head_tie        (head_tie[1]),
+    .ties_behind     (ties_behind[1]),
     .head_data       (head_data[1]),
     .head_slot_select(head_slot_select[1]),
     .head_bank_select(head_bank_select[1]),
@@ -325,6 +335,12 @@ module htm_home (
   assign check_hold[0] = 1'b0;
   assign check_hold[1] = check_valid[0] & check_valid[1] & check_slot[0] == check_slot[1] & head_queued[0];
 
+  // Two requests taken in one cycle for one bank are tied, and port 1's leaves no earlier
+  // than port 0's, so the bank decides port 0's first. Both written in one cycle go to the
+  // bank in port order.
+  assign check_pair = check_valid[0] & check_valid[1] & check_data[0][2:0] == check_data[1][2:0];
+  assign order_hold = head_tie[1] & ((head_valid[0] & head_tie[0] & ~advance[0]) | ties_behind[0]);
+
   for (genvar p = 0; p < 2; p++) begin : g_head
     assign check_op[p] = check_data[p][63:61];
     assign check_slot[p] = check_data[p][60:56];
@@ -336,7 +352,7 @@ module htm_home (
     assign bank_room[p] = (port_room[p] & head_bank_select[p]) != 8'd0;
     assign needs_bank[p] = head_op[p] == 3'd0 | head_op[p] == 3'd1 | head_op[p] == 3'd4;
     assign needs_table[p] = head_op[p] != 3'd4;
-    assign table_take[p] = head_valid[p] & (table_room[p] | ~needs_table[p]);
+    assign table_take[p] = head_valid[p] & (p == 0 | ~order_hold) & (table_room[p] | ~needs_table[p]);
     assign bank_offer[p] = table_take[p] & needs_bank[p];
     assign advance[p] = table_take[p] & (bank_room[p] | ~needs_bank[p]);
     assign table_load[p] = advance[p] & needs_table[p];

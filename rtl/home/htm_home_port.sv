@@ -27,10 +27,13 @@ module htm_home_port (
   input  logic [2:0]        check_status,
   input  logic              check_commit,
   input  logic              check_hold,
+  input  logic              check_tie,
 
   // oldest checked request, which leaves on head_take
   output logic              head_valid,
   output logic              head_queued,
+  output logic              head_tie,
+  output logic              ties_behind,
   output logic [63:0]       head_data,
   output logic [31:0]       head_slot_select,
   output logic [7:0]        head_bank_select,
@@ -58,6 +61,7 @@ module htm_home_port (
     logic        to_bank;
     logic [2:0]  status;
     logic        commit;
+    logic        tie;
   } checked_t;
 
   logic        reset;
@@ -164,7 +168,8 @@ module htm_home_port (
 
   assign checked_requester = follow(check_q[60:56], requester_q, open_valid, open_slot, open_age);
   assign checked = '{data: check_q, select: check_select_q, requester: checked_requester,
-                     to_bank: check_to_bank, status: check_status, commit: check_commit};
+                     to_bank: check_to_bank, status: check_status, commit: check_commit,
+                     tie: check_tie};
 
   // Head: the oldest waiting entry, or the request just checked when none waits and the
   // top does not hold it back
@@ -178,6 +183,8 @@ module htm_home_port (
   assign head_to_bank = waiting ? wait0_q.to_bank : check_to_bank;
   assign head_status = waiting ? wait0_q.status : check_status;
   assign head_commit = waiting ? wait0_q.commit : check_commit;
+  assign head_tie = waiting ? wait0_q.tie : check_tie;
+  assign ties_behind = (waiting & check_valid_q & check_tie) | (wait_count_q == 2'd2 & wait1_q.tie);
   assign take = head_take & head_valid;
 
   // Wait queue. A checked request joins it unless it leaves at once, and the port never
