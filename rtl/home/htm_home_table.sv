@@ -296,6 +296,7 @@ module htm_home_table (
     logic        decided;
     logic        entering;
     logic        stays;
+    logic        holds_flags;
     logic        wait_clear;
 
     assign hit[0] = check_valid[0] & check_slot_select[0][s];
@@ -363,6 +364,11 @@ module htm_home_table (
     assign entering = ~state_q[1] & state_next[1];
     assign stays = state_next != FREE;
 
+    // Marks and overflow are kept from registers alone: a slot that is free, or is freed in
+    // this cycle, drops them, since a response that reaches a free slot belongs to a
+    // transaction that has ended
+    assign holds_flags = state_q != FREE & ~freeing;
+
     always_ff @(posedge clk) begin
       if (reset | (state_next != state_q)) begin
         state_q <= reset ? FREE : state_next;
@@ -377,14 +383,14 @@ module htm_home_table (
     end
 
     always_ff @(posedge clk) begin
-      if (reset | bank_marks[s] | (marked_q & ~stays)) begin
-        marked_q <= ~reset & stays & (marked_q | bank_marks[s]);
+      if (reset | bank_marks[s] | (marked_q & ~holds_flags)) begin
+        marked_q <= ~reset & holds_flags & (marked_q | bank_marks[s]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (reset | bank_overflow[s] | (overflowed_q & ~stays)) begin
-        overflowed_q <= ~reset & stays & (overflowed_q | bank_overflow[s]);
+      if (reset | bank_overflow[s] | (overflowed_q & ~holds_flags)) begin
+        overflowed_q <= ~reset & holds_flags & (overflowed_q | bank_overflow[s]);
       end
     end
 
