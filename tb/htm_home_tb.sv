@@ -1860,6 +1860,12 @@ module htm_home_tb;
         behind_victim(0, 0, 1, trial, "read behind a victim grant, older reader");
         behind_victim(0, 0, 0, trial, "read behind a victim grant, younger reader");
       end
+      for (int trial = 0; trial < BANKS; trial++) begin
+        for (int gap = 2; gap <= 5; gap++) begin
+          behind_victim(1, 0, 1, trial, $sformatf("read %0d slots behind a victim grant, older writer", gap), gap);
+        end
+      end
+      for (int bank = 0; bank < BANKS; bank++) two_victims(bank);
       recycle();
 
       evict_burst();
@@ -2043,7 +2049,57 @@ module htm_home_tb;
     // A full set takes a fifth line, and a lookup of one of the four old lines follows one issue
     // slot behind, while the grant may be moving that line's holder to the victim buffer. The
     // target line steps through the set so that it meets the victim way in some trials.
-    task behind_victim(bit holder_writes, bit requester_writes, bit holder_older, int trial, string what);
+    // A gap of 0 puts the lookup one issue slot behind the grant (port 1 in the same cycle on
+    // even trials, port 0 a cycle later on odd ones); a larger gap puts it that many slots
+    // behind on port 0, where it finds the victim in the victim buffer before the drain writes
+    // the signature rows.
+    // Two victims taken in consecutive slots sit in two victim-buffer entries. Every line of
+    // the second set is then read by a younger slot before the drains: the victim among them
+    // is found in the second entry and the others in the tracker, so each read is NACKed.
+    task two_victims(int bank);
+      int y;
+      int x;
+      int r;
+      int h;
+      int handles[WAYS];
+      int reads[WAYS];
+      bit [34:0] sets[2][WAYS];
+      bit [34:0] fifth[2];
+      bit [15:0] age;
+      longint base;
+      int held;
+      take_slot(y);
+      take_slot(x);
+      take_slot(r);
+      age = new_age();
+      for (int k = 0; k < 2; k++) begin
+        held = 0;
+        for (int attempt = 0; attempt < 4 && held < WAYS; attempt++) begin
+          bit [34:0] first;
+          first = fresh_line(bank);
+          for (int i = 0; i < WAYS; i++) begin
+            sets[k][i] = make_line(bank, line_set(first), int'($urandom_range(24'hFFFFFF, 1)));
+            handles[i] = push(0, OP_WRITE, y, age, sets[k][i], cycle + 1 + i);
+          end
+          fifth[k] = make_line(bank, line_set(first), int'($urandom_range(24'hFFFFFF, 1)));
+          settle();
+          held = 0;
+          for (int i = 0; i < WAYS; i++) if (result_status[handles[i]] == ST_GRANT) held++;
+        end
+        if (held < WAYS) fail($sformatf("two victims in bank %0d: four tries found no set whose four lines were all granted", bank));
+      end
+      pulse_count[y] = 0;
+      base = cycle + 2;
+      h = push(0, OP_READ, x, age + 16'd40, fifth[0], base);
+      h = push(0, OP_READ, x, age + 16'd40, fifth[1], base + 1);
+      for (int i = 0; i < WAYS; i++) reads[i] = push(i == WAYS - 1 ? 0 : 1, OP_READ, r, age + 16'd20, sets[1][i], base + 2 + (i == WAYS - 1 ? 0 : i));
+      settle();
+      for (int i = 0; i < WAYS; i++) expect_handle(reads[i], M_NACKS, $sformatf("two victims in bank %0d, read of line %0d of the second set by a younger slot", bank, i));
+      if (pulse_count[y] != 0) fail($sformatf("two victims in bank %0d: older writer aborted", bank));
+    endtask
+
+    task behind_victim(bit holder_writes, bit requester_writes, bit holder_older, int trial, string what,
+                       int gap = 0);
       int y;
       int x;
       int r;
@@ -2085,7 +2141,8 @@ module htm_home_tb;
       target = (trial / BANKS + trial / 2) % WAYS;
       base = cycle + 2;
       h = push(0, OP_READ, x, age + 16'd40, fifth, base);
-      if (trial % 2 == 0) hr = push(1, requester_writes ? OP_WRITE : OP_READ, r, age + 16'd20, lines[target], base);
+      if (gap > 0) hr = push(0, requester_writes ? OP_WRITE : OP_READ, r, age + 16'd20, lines[target], base + gap);
+      else if (trial % 2 == 0) hr = push(1, requester_writes ? OP_WRITE : OP_READ, r, age + 16'd20, lines[target], base);
       else hr = push(0, requester_writes ? OP_WRITE : OP_READ, r, age + 16'd20, lines[target], base + 1);
       settle();
       // a NACK from an alias in the signatures leaves the set as it was, and the rules below still hold
