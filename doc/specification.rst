@@ -390,8 +390,12 @@ A checked read or write can wait in its port's wait queue or in a route
 register while its slot starts retiring. The bank then decides it with the
 state it sees, and a grant leaves a record that the sweep must find. The table
 therefore keeps a slot retiring while any checked read or write of it waits in
-a wait queue or a route register, from a register of those slots that the top
-sets a cycle after each such request is written.
+a wait queue or a route register. The wait queues' slots reach the table a
+cycle after a request is written. The route registers' slots reach it a cycle
+later, through a register beside each column, so that the route registers keep
+their place above their banks and only the copy crosses the band. The table
+takes the last two cycles' sets together, which covers a request that moves
+from a wait queue to a route register.
 
 A response from a bank lands in registers of the bank's arrival stage at the
 top. The valid bit is a plain register that loads on every edge. A bank can

@@ -99,6 +99,7 @@ module htm_home (
   logic [511:0]                 slot_ages;
   logic [31:0]                  slots_waiting_next;
   logic [31:0]                  slots_waiting_q;
+  logic [31:0]                  slots_waiting_last_q;
 
   // table state
   logic [31:0]                  retiring;
@@ -121,7 +122,8 @@ module htm_home (
   logic [7:0]                   route_valid;
   logic [7:0][ENTRY-1:0]        route_entry;
   logic [7:0]                   dispatch_busy;
-  logic [7:0][31:0]             dispatch_waiting;
+  logic [7:0][1:0]              dispatch_waiting_valid;
+  logic [7:0][1:0][4:0]         dispatch_waiting_slot;
 
   // bank outputs
   logic [7:0]                   bank_in_credit;
@@ -359,17 +361,24 @@ module htm_home (
     assign table_enter[p] = advance[p] & ~head_to_bank[p];
   end
 
-  // Slots with a checked read or write on its way to a bank, which the table does not free
+  // Slots with a checked read or write on its way to a bank, which the table does not free.
+  // The route registers' slots arrive a cycle later than the wait queues', through their
+  // columns' copies, so a request that moves from a wait queue to a route register would leave
+  // a one-cycle gap. The table therefore takes the last two cycles' sets together.
   always_comb begin
     slots_waiting_next = port_waiting[0] | port_waiting[1];
     for (int b = 0; b < 8; b++) begin
-      slots_waiting_next = slots_waiting_next | dispatch_waiting[b];
+      for (int e = 0; e < 2; e++) begin
+        slots_waiting_next = slots_waiting_next
+                             | (dispatch_waiting_valid[b][e] ? 32'd1 << dispatch_waiting_slot[b][e] : 32'd0);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset | slots_waiting_q != slots_waiting_next) begin
+    if (core_reset | slots_waiting_q != slots_waiting_next | slots_waiting_last_q != slots_waiting_q) begin
       slots_waiting_q <= core_reset ? 32'd0 : slots_waiting_next;
+      slots_waiting_last_q <= core_reset ? 32'd0 : slots_waiting_q;
     end
   end
 
@@ -381,7 +390,7 @@ module htm_home (
     .check_slot_select (check_slot_select),
     .check_age         (check_age),
     .check_valid       (check_valid),
-    .slots_waiting     (slots_waiting_q),
+    .slots_waiting     (slots_waiting_q | slots_waiting_last_q),
     .head_op           (head_op),
     .head_slot         (head_slot),
     .head_slot_select  (head_slot_select),
@@ -446,7 +455,8 @@ module htm_home (
       .route_valid(route_valid[b]),
       .route_entry(route_entry[b]),
       .busy       (dispatch_busy[b]),
-      .waiting    (dispatch_waiting[b])
+      .waiting_valid(dispatch_waiting_valid[b]),
+      .waiting_slot (dispatch_waiting_slot[b])
     );
   end
 

@@ -25,7 +25,8 @@ module htm_home_dispatch #(
   output logic             route_valid,
   output logic [WIDTH-1:0] route_entry,
   output logic             busy,
-  output logic [31:0]      waiting
+  output logic [1:0]       waiting_valid,
+  output logic [1:0][4:0]  waiting_slot
 );
 
   logic             reset;
@@ -48,6 +49,8 @@ module htm_home_dispatch #(
   logic             send_next;
   logic             pick1_next;
   logic [1:0]       sent_next;
+  logic [1:0]       waiting_valid_q;
+  logic [1:0][4:0]  waiting_slot_q;
 
   assign reset = ~rst_n;
 
@@ -109,8 +112,15 @@ module htm_home_dispatch #(
   assign route_entry = pick1 ? route1_q : route0_q;
   assign busy = valid_q != 2'd0 | credit_q != 3'(CREDITS);
 
-  // Slots of the reads and writes held here, which the table must not free yet
-  assign waiting = ((valid_q[0] & route0_q[WIDTH-1:WIDTH-2] != 2'd2) ? 32'd1 << route0_q[WIDTH-9:WIDTH-13] : 32'd0)
-                   | ((valid_q[1] & route1_q[WIDTH-1:WIDTH-2] != 2'd2) ? 32'd1 << route1_q[WIDTH-9:WIDTH-13] : 32'd0);
+  // Slots of the reads and writes held here, which the table must not free yet. The copy is
+  // a register beside the column, so that the route registers keep their place above it and
+  // only this copy crosses to the table.
+  always_ff @(posedge clk) begin
+    waiting_valid_q <= {2{~reset}} & valid_q & {route1_q[WIDTH-1:WIDTH-2] != 2'd2, route0_q[WIDTH-1:WIDTH-2] != 2'd2};
+    waiting_slot_q <= {route1_q[WIDTH-9:WIDTH-13], route0_q[WIDTH-9:WIDTH-13]};
+  end
+
+  assign waiting_valid = waiting_valid_q;
+  assign waiting_slot = waiting_slot_q;
 
 endmodule
