@@ -182,6 +182,16 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - sign-off's DRC passes
      - as bank 8
      - no record of its own
+   * - bank 12
+     - as bank 8, built at commit 0ca7cf7
+     - rebuilt from an empty build folder on a new machine with the new port stage's bench: placement to GDS and views in 63 min on 8 threads, early views from the tree's database; ``signoff run --record``: SIGNOFF PASS, 27 checks, after the bench's two-victim test (the first run on commit 78dacba failed mutants at 25 of 30)
+     - +10.7 (sign-off)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - sign-off's DRC passes
+     - as bank 8; power 36.995 mW
+     - :doc:`home_29_port_stage`
    * - top 1 (grid, stand-in bank)
      - not applicable
      - floorplan and IR analysis of the top grid
@@ -602,3 +612,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - 0 (run top 26: 1)
      - port skew 82.9 ps on 85; SLVT 2.93%; IR 1.634% VDD, 1.881% VSS; power 315.5 mW; flat setup -83.2 ps
      - :doc:`home_28_eco_route2_mid`
+   * - top 29
+     - commit 78dacba (requests checked the cycle after they are taken), early bank views of run bank 12 to placement, final views from the tree
+     - the whole top flow from synthesis in an empty build folder (35,493 cells at synthesis); stopped in global route's repair, since every route register had been placed in the middle of the north band
+     - -157.4 at placement on commit b4454f3 (abort_slots, and the new check register of port 1 into 23 slots' marked flags); -80.4 on commit 78dacba (TNS -358.6, 7 endpoints: array_wdata into the banks, the banks' scan_in, abort_slots[17]); -589.4 on the global routes before repair (into u_bank5/in_valid from its route register), -710.7 after round 1
+     - -73,883 on the global routes before repair
+     - -67.9 on the global routes before repair
+     - 0 (1,708,932 um, 2,203 s)
+     - not routed
+     - 5,654 hold buffers at the tree; route registers of all eight columns at x 337 to 378 um
+     - :doc:`home_29_port_stage`

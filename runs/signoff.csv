@@ -1,5 +1,5 @@
 name,figure,value
-htm_bank,bench_requests_per_cycle,1.985
+htm_bank,bench_requests_per_cycle,1.987
 htm_bank,bench_uncontended_latency_cycles,11
 htm_bank,bench_workload_window_end_ns,5309.5
 htm_bank,bench_workload_window_start_ns,1976.5
@@ -10,7 +10,7 @@ htm_bank,excepted_endpoints,0
 htm_bank,exceptions,4
 htm_bank,hold_slack_ns,0.009633
 htm_bank,period_ns,1.111
-htm_bank,power_mw,37.2694
+htm_bank,power_mw,36.9949
 htm_bank,setup_slack_ns,0.010738
 htm_bank,synth_cells,19602
 htm_bank,timed_endpoints,15400

@@ -1,0 +1,90 @@
+Runs bank 12 and top 29: the port stage that checks every request the cycle after it is taken
+==============================================================================================
+
+The RTL of commit 581f82c checked a request in the transaction table only when
+its port's head advanced, which needed room in the answer queue and the route
+register. A head that waited was checked late, after later requests of the
+other port and against a later state of its slot. The bench's cases A to D
+(``hazards`` run) and the register-port reset during an array command
+(``resets`` run) fail on that RTL with these lines, among others::
+
+   case A, abort one cycle after the write that opens its slot: slot 2 open after its abort was answered (SLOTS_OPEN 0x00000006)
+   case B, 4 reads ahead: write answered nack_retiring at cycle 69828, before the evict taken a cycle ahead of it to its bank (cycle 69833)
+   case C, write of a line read by an older slot opened by a waiting read: answered grant, expected nack_conflict
+   case D, port 1 write beside an older port 0 read of its line: answered grant, expected nack_conflict
+   ... CONTROL read after the reset returns 0x00000000, holds 0x00000040
+
+The port stage now has a check register, which the table checks in the cycle
+after acceptance, and a two-entry wait queue of checked requests (commit
+9c93a77). The first bench run of it still failed case D: port 0's read waited
+for room while port 1's write of the same line, taken in the same cycle, went
+to the bank first. Two requests for one bank taken in one cycle are now tied,
+and port 1's leaves no earlier than port 0's (commit b4454f3). The register
+port's core side acknowledges only the access that it ran (commit cd6098e).
+All twelve runs pass, with 1.987 requests per cycle at full load and 11 cycles
+uncontended (1.985 and 11 before).
+
+Run bank 12
+-----------
+
+The machine was new and the build folder empty. The bank's RTL did not
+change, so run bank 12 repeats run bank 11 from synthesis: placement to GDS
+and the three timing views took 63 minutes on 8 threads. Its first sign-off
+(commit 78dacba) failed only the mutant check, 25 of 30 against 26. The
+survivor that had been caught before writes the victim buffer's second entry's
+line into the fourth entry. The old bench caught it in ``hazards`` by chance
+timing, with a lookup one slot behind a victim grant, and the new port stage
+moved that timing. The bench now takes two victims in consecutive slots and
+reads every line of the second set before the drains, in every bank (commit
+0ca7cf7). A copy of the bank with that mutant fails the new test in all eight
+banks, and the mutant check then passes. The second sign-off, with
+``--record``, gives SIGNOFF PASS, 27 checks: setup +10.7 ps at SS, hold +9.6 ps
+at FF, power 36.995 mW, as runs bank 8 to 11.
+
+Run top 29
+----------
+
+The whole top flow ran from synthesis on the early bank views. On commit
+b4454f3 placement ended at -157.4 ps (TNS -2,192 ps). Apart from the outputs
+``abort_slots``, the misses ran from port 1's new check register through the
+slot's next state into the ``marked_q`` enables of 23 slots (up to -115.0 ps).
+A slot's marked and overflowed flags now follow registers alone (commit
+78dacba): a slot that is free or being freed drops them. The same placement on
+78dacba ended at -80.4 ps on 7 endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - endpoint
+     - startpoint
+   * - -80.4
+     - ``u_bank3/array_wdata[17]``
+     - ``u_reg_core.array_half_q``
+   * - -51.0
+     - ``u_bank3/scan_in[0]`` (false in the functional mode at sign-off)
+     - ``scan_head_6``
+   * - -30.3
+     - ``abort_slots[17]``
+     - ``u_table.g_slot[17].pulse_q``
+
+The global route had no overflow after 30 iterations (2,203 s, 1,708,932 um),
+but setup was -589.4 ps before repair (TNS -73.9 ns) and -710.7 ps after the
+first round, against -231.9 ps and -130.1 ps in run top 25. The worst
+endpoints were the banks' request pins, fed by their route registers::
+
+   -589.4 u_bank5/in_valid     <- g_dispatch[5].u_dispatch.credit_q[1]
+   -493.0 u_bank1/in_slot[4]   <- g_dispatch[1].u_dispatch.valid_q[0]
+   -378.1 u_bank0/overflowed[1] <- column_overflowed_q[1]
+
+The route registers of all eight columns stood at x 337 to 378 um and y 265 to
+294 um, in the middle of the north band, instead of above their banks (bank 0
+spans x 109 to 228 um, bank 3 x 501 to 620 um). The decoders that told the
+table which slots still had a request in a route register hung on those
+registers, and the placer pulled them to the table. The run was stopped in
+the repair rounds. Since commit 89f40be each column keeps a register copy of
+its route registers' valid bits and slots, which is what crosses to the
+table, and the table decodes them there.
+
+Not run: detailed route, the ECOs, finishing and the top's sign-off of the
+present RTL.

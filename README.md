@@ -18,37 +18,32 @@ ports, registers and every outcome where requests meet in
 
 ## Targets and results
 
-Figures come from the runs named, recorded in [runs/](runs/runs.rst). The bank
-figures are from run bank 8, built by the RTL and scripts of commit 05fffee
-(`runs/signoff.csv` holds its sign-off figures); run bank 9 rebuilt it from an
-empty build folder at commit 581f82c with the same ECO figures, and signs off
-with SIGNOFF PASS and the same figures. The top's figures are from run top 28
-([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)): run top 25's
-routed top of the frozen RTL (commit 581f82c; global routes, detailed route
-and Vt-swap ECO as in [home_25_route](runs/home_25_route.rst)), put through
-the routing ECO of commit 9b895e3 (`make eco-route-home`, run top 26,
-[home_26_eco_route](runs/home_26_eco_route.rst)) and the second routing ECO
-of commit bc57558 (`make eco-route2-home`: repeaters near half each slow
-net's route resistance, setup and hold repair), finished, and signed off with
-`signoff` 1.6d in one run with `--record` on a checkout of commit 69eacc7
-(SIGNOFF FAIL, 25 groups passed; slack, clocks and electrical open; routing
-failed only because its pending row was still listed with no marker left,
-and the row is removed; `runs/signoff.csv`), with the own checks of that
-commit. Run top 27, the second routing ECO with clock moves and repeaters
-beside the banks' pins ([home_27_eco_route2](runs/home_27_eco_route2.rst),
-commit 2b55843), signed off worse than run top 26 (setup -49.8 ps on 189
-endpoints, hold -28.7 ps, port skew 97.5 ps, slew up to 913.3 ps, a short
-that failed the LVS trace); those two moves are off since commit bc57558.
-Earlier runs are in [runs/](runs/runs.rst): run top 21 was the first routed
-top of this RTL at sign-off (in parts, [home_22_signoff](runs/home_22_signoff.rst));
-run top 24 did not converge in detailed route
-([home_24_route](runs/home_24_route.rst)). The bench figures are
-those of the present RTL. Figures that rest on the typical-only SRAM view are estimates.
+Figures come from the runs named, recorded in [runs/](runs/runs.rst).
+
+The RTL changed after the last layouts: every request is now checked in the
+transaction table in the cycle after it is taken (commits 9c93a77, b4454f3,
+78dacba and 89f40be), and the register port's core side answers only the
+access that it ran (commit cd6098e). The bank's RTL did not change. Run bank
+12 rebuilt the bank from an empty build folder at commit 0ca7cf7 on this RTL
+and bench and signs off with SIGNOFF PASS (`signoff run --record`,
+`runs/signoff.csv`), with the figures of runs bank 8 to 11. The top has not
+yet been laid out to sign-off on the present RTL: run top 29 (record
+[home_29_port_stage](runs/home_29_port_stage.rst)) reached global route on
+the RTL of commit 78dacba and was stopped there, and its successor on commit
+89f40be was being placed when these figures were written. The top's layout
+figures below are therefore those of run top 28
+([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)), the routed top of
+the earlier RTL (commit 581f82c) put through both routing ECOs, finished and
+signed off with `signoff` 1.6d on commit 69eacc7 (SIGNOFF FAIL, 25 groups
+passed; slack, clocks and electrical open). They describe that layout, not the
+present RTL. Earlier runs are in [runs/](runs/runs.rst). The bench figures
+are those of the present RTL. Figures that rest on the typical-only SRAM view
+are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | at least 1.95 requests per cycle | 1.985 (1.983 in the RTL of run top 17) | bench `workload` |
-| request to response without contention | at most 12 cycles | 11 (10 in the RTL of run top 17) | bench `latency` |
+| throughput | at least 1.95 requests per cycle | 1.987 (1.985 before requests were checked the cycle after they are taken) | bench `workload` |
+| request to response without contention | at most 12 cycles | 11 (as before the new port stage; 10 in the RTL of run top 17) | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
 | top setup at SS after placement | no worse than -56 ps | met: -25.8 ps (TNS -178.9 ps; the request port's age lookup) with the RTL of commit 581f82c, the scan head flops and the final bank views; -384.8 ps in run top 18 | top 20 |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
@@ -66,16 +61,17 @@ those of the present RTL. Figures that rest on the typical-only SRAM view are es
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
 | scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 28 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | bank 26 and 14 (run bank 8's sign-off), top 27 and 14 (RTL of commit 545cb63) | [function_mutants](runs/function_mutants.rst) |
+| mutants | 26 of 30 and 14 of 20 | bank: passes in run bank 12's sign-off (commit 0ca7cf7); top: passes on commit 78dacba (`signoff run --only mutants`) | [function_mutants](runs/function_mutants.rst), [home_29_port_stage](runs/home_29_port_stage.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 11 with `--record` on the frozen RTL, power 37.27 mW; run bank 8: 28 checks); top: **not signed off**; run top 28's one whole run (4,830 s for its longest group, DRC on 410 windows): lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power (315.5 mW), RTL, exceptions, constrained, SDC, LVS trace, IR (1.634% VDD, 1.881% VSS), DRC, mutants, levels and goals pass: SIGNOFF FAIL, 25 passed; routing failed only on its stale pending row (no marker left; the row is removed and the group was run again alone, see Status); slack, electrical and clocks are open, each in `signoff/pending` | bank 11, top 28 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 12 with `--record` at commit 0ca7cf7, power 36.995 mW; run bank 11 on the earlier bench, 37.27 mW); top: **not signed off**, and not laid out on the present RTL; on the earlier RTL, run top 28's one whole run (4,830 s for its longest group, DRC on 410 windows): lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power (315.5 mW), RTL, exceptions, constrained, SDC, LVS trace, IR (1.634% VDD, 1.881% VSS), DRC, mutants, levels and goals pass: SIGNOFF FAIL, 25 passed; routing failed only on its stale pending row (no marker left; the row is removed and the group was run again alone, see Status); slack, electrical and clocks are open, each in `signoff/pending` | bank 11, top 28 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 581f82c, the RTL of run top 20, which places
-within the -56 ps goal at the top and signs off at the bank. A later RTL
-change needs a reason from a timing or power report, a review finding or a
+The RTL is frozen at commit 89f40be, which changed the top's port stage,
+table and register port from the RTL of commit 581f82c (the RTL of runs top 20
+to 28) for failing tests and placement reports named in their commits. A later
+RTL change needs a reason from a timing or power report, a review finding or a
 failing test, named in its commit.
 
 ## Status
@@ -85,9 +81,10 @@ levels with `TRACKER_WAYS = 4`, the twelve-run bench with coverage and
 mutants at the bars, the constraints of both levels and modes with the top's
 clock-domain crossings listed, the bank's flow to GDS with its clock tree and
 a Vt-swap timing ECO on the routed database, the bank's sign-off (`signoff
-run`: SIGNOFF PASS, runs bank 8 to 11), the bank's power ratios (idle 0.4%,
+run`: SIGNOFF PASS, runs bank 8 to 12, run bank 12 on the present RTL and
+bench), the bank's power ratios (idle 0.4%,
 partial 38.7%, run bank 11), the bank's timing views one corner a session,
-the top's flow to GDS (run top 23 from an empty build folder; run top 28:
+the top's flow to GDS on the earlier RTL (run top 23 from an empty build folder; run top 28:
 no router marker after the second routing ECO; hold met at sign-off; LVS
 trace, DRC on 410 windows, equivalence and the gate-level bench pass on the
 final netlists), and the project's own checks (gating, SLVT, utilization
@@ -101,6 +98,20 @@ the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
+- The top on the present RTL. Requests are now checked in the table in the
+  cycle after they are taken, with a check register and a wait queue in each
+  port (specification, Routing and Transaction table), and the register
+  port's core side answers only the access that it ran. The bench tests
+  both (cases A to D in `hazards`, the register reset in `resets`); they fail
+  on the earlier RTL and pass now. Run top 29
+  ([home_29_port_stage](runs/home_29_port_stage.rst)) was stopped in global
+  route: every route register had been placed in the middle of the north
+  band (setup -589.4 ps before repair, against -231.9 ps in run top 25), which
+  commit 89f40be mends. The top's layout, its routing ECOs and its sign-off on
+  this RTL are still to run, so every top layout figure in this file is of the
+  earlier RTL. The routing ECO stages (`make eco-route-home`,
+  `make eco-route2-home`) stay in the flow's chain until the new layout shows
+  whether it needs them.
 - The top's setup (record [home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)):
   -35.2 ps at SS on 3 endpoints at sign-off of run top 28 (run top 26:
   -41.7 ps on 6). The worst runs from the input `req0_valid` through SLVT
