@@ -45,11 +45,11 @@ are estimates.
 | throughput | at least 1.95 requests per cycle | 1.987 (1.985 before requests were checked the cycle after they are taken) | bench `workload` |
 | request to response without contention | at most 12 cycles | 11 (as before the new port stage; 10 in the RTL of run top 17) | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | met: -25.8 ps (TNS -178.9 ps; the request port's age lookup) with the RTL of commit 581f82c, the scan head flops and the final bank views; -384.8 ps in run top 18 | top 20 |
+| top setup at SS after placement | no worse than -56 ps | **not met** on the present RTL: -114.3 ps (TNS -632.6 ps) at placement of commit 89f40be with the final bank views, on `array_wdata` from `u_reg_core.array_half_q` into banks 3 and 7, then the outputs `abort_slots` (up to -68.0 ps); met with the earlier RTL: -25.8 ps in run top 20 | top 30, [home_29_port_stage](runs/home_29_port_stage.rst) |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
 | top setup / hold | 0 at SS and FF | hold **met** at SS, TT and FF in both modes (+5.9 ps at FF); setup **not met**: -35.2 ps at SS on 3 of 18,897 endpoints (45.1 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing with joined parasitics -83.2 ps setup at slow (into the banks) and +5.9 ps hold at fast (see Status); run top 26: -41.7 ps on 6 and +6.0 ps | top 28, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
-| top size | 12,000 planned, 24,000 limit | 35,304 cells at synthesis with the present RTL (34,556 in run top 18, 33,141 in run top 17), **over the plan** (size bar 36,000 met) | top 20 |
+| top size | 12,000 planned, 24,000 limit | 36,721 cells at synthesis with the present RTL, 33,501 without buffers and ties, which is what the size bar of 36,000 counts (35,304 with the RTL of runs top 20 to 28), **over the plan** | `signoff run --only size`, commit 89f40be |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
 | top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
 | static IR at full load | 0.4% in a bank, 2.0% at the top | bank 0.30% VSS, 0.27% VDD (sign-off); top 1.63% VDD, 1.88% VSS (sign-off of runs top 21, 25, 26 and 28, with the 2.0 um M8 and M9 straps; run top 17 with 1.6 um straps: 2.258% and 2.171%) | bank 8, top 28 |
