@@ -287,3 +287,46 @@ Top survivors:
   a drain candidate whose entry has just been dropped in ``u_bank1`` (it adds no
   bits and only drops retiring ones); and the commit's pending flag of slot 7
   (a sweep, 256 cycles or more, always outlasts the settle window).
+
+Port stage that checks every request the cycle after it is taken
+-----------------------------------------------------------------
+
+The new port stage and its bench (commits 9c93a77 to 89f40be) changed the
+bench's timing, and the bank's draw, whose RTL did not change, then missed one
+mutant that the earlier bench had caught by chance: the victim buffer's second
+entry writing its line into the fourth. Run bank 12's first sign-off gave 25
+of 30. The bench now takes two victims in consecutive slots in every bank and
+reads every line of the second set before the drains (commit 0ca7cf7). A copy
+of the bank with that change fails the new test in all eight banks, and the
+bank's check then passes (26 of 30 and the control bar, 439 s at ``-j 3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - RTL and bench
+     - result
+     - time
+   * - htm_bank
+     - commit 78dacba
+     - 25 of 30, fails
+     - 1,266 s at ``-j 4``
+   * - htm_bank
+     - commit 0ca7cf7
+     - passes both bars
+     - 439 s at ``-j 3``
+   * - htm_home
+     - commit 78dacba
+     - passes both bars
+     - 1,301 s at ``-j 3``
+   * - htm_home
+     - commit 89f40be
+     - passes both bars
+     - 1,390 s at ``-j 3``
+
+One top survivor on commit 89f40be lies in the new table check: slot 22's
+close taken whenever port 1's check is a commit or an abort, whatever slot it
+names. It shows only on a slot that a bank aborted and whose core has not yet
+closed it, while port 1 commits other slots: the slot would be swept and freed
+without its close. No test builds that case yet, and this is an open weakness
+of the bench.
