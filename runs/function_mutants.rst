@@ -328,5 +328,8 @@ One top survivor on commit 89f40be lies in the new table check: slot 22's
 close taken whenever port 1's check is a commit or an abort, whatever slot it
 names. It shows only on a slot that a bank aborted and whose core has not yet
 closed it, while port 1 commits other slots: the slot would be swept and freed
-without its close. No test builds that case yet, and this is an open weakness
-of the bench.
+without its close. The ``hazards`` run now aborts every slot but two by a
+bank, leaves them unclosed while port 1 commits the other two, and reads each
+a sweep's time later. A copy of the table with that mutant fails it on slot 22
+(answered grant, expected aborted), and the unchanged RTL passes. The mutant
+check has not been run again on this bench.

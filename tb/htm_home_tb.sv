@@ -1876,6 +1876,7 @@ module htm_home_tb;
       for (int bank = 0; bank < BANKS; bank++) drains_during_sweep(8'h5E ^ 8'(bank * 43), 16 * bank, bank);
       sweep_under_flood();
       checked_after_acceptance();
+      aborted_stay_unclosed();
     endtask
 
     // Slot state after a sweep: neither open nor retiring within limit cycles
@@ -1894,6 +1895,49 @@ module htm_home_tb;
       end
       if (left[0]) fail($sformatf("%s: slot %0d still in SLOTS_OPEN %0d cycles later", what, slot, cycle - start));
       else if (left[1]) fail($sformatf("%s: slot %0d still in SLOTS_RETIRING %0d cycles later", what, slot, cycle - start));
+    endtask
+
+    // Slots aborted by a bank stay aborted until their own core closes them, also while port 1
+    // commits and aborts other slots and a sweep's time passes. Every other slot is a victim.
+    task aborted_stay_unclosed();
+      int o;
+      int b;
+      int h;
+      int status;
+      int victims[$];
+      bit [34:0] lines[$];
+      bit [15:0] age;
+      recycle();
+      take_slot(o);
+      take_slot(b);
+      age = new_age();
+      for (int s = 0; s < SLOTS; s++) begin
+        if (s == o || s == b) continue;
+        slots_used[s] = 1'b1;
+        pulse_count[s] = 0;
+        victims.push_back(s);
+      end
+      foreach (victims[i]) begin
+        lines.push_back(fresh_line(i % BANKS, 53));
+        h = push(0, OP_READ, victims[i], age + 16'd40, lines[i], cycle + 1 + i);
+      end
+      settle();
+      foreach (victims[i]) h = push(i % 2, OP_WRITE, o, age, lines[i], cycle + 1 + i);
+      settle();
+      foreach (victims[i])
+        if (pulse_count[victims[i]] != 1)
+          fail($sformatf("aborted and unclosed: slot %0d pulsed abort_slots %0d times, expected once", victims[i], pulse_count[victims[i]]));
+      open_slot(b, age + 16'd1);
+      single(1, OP_COMMIT, b, age + 16'd1, '0, status);
+      single(1, OP_COMMIT, o, age, '0, status);
+      wait_cycles(700);
+      foreach (victims[i]) begin
+        single(0, OP_READ, victims[i], age + 16'd40, fresh_line(i % BANKS, 54), status);
+        if (status != ST_ABORTED)
+          fail($sformatf("aborted and unclosed: slot %0d answered %s a sweep's time after port 1's commits, expected aborted",
+                         victims[i], status >= 0 ? status_name(3'(status)) : "nothing"));
+      end
+      recycle();
     endtask
 
     // Slot state and age are checked in the cycle after a request is taken, port 0 before

@@ -61,7 +61,7 @@ are estimates.
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
 | scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 28 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | bank: passes in run bank 12's sign-off (commit 0ca7cf7); top: passes on commit 89f40be (`signoff run --only mutants`, 1,390 s at `-j 3`); one of its survivors is in the new table check (slot 22's close taken from port 1's check of another slot), which a test of an aborted slot left unclosed while port 1 commits other slots would catch and which is not written yet | [function_mutants](runs/function_mutants.rst), [home_29_port_stage](runs/home_29_port_stage.rst) |
+| mutants | 26 of 30 and 14 of 20 | bank: passes in run bank 12's sign-off (commit 0ca7cf7); top: passes on commit 89f40be (`signoff run --only mutants`, 1,390 s at `-j 3`); one of its survivors was in the new table check (slot 22's close taken from port 1's check of another slot), and the `hazards` run now leaves every other slot aborted and unclosed while port 1 commits, which catches it on a copy of the table with that change (commit after 89f40be; the check itself not yet run again) | [function_mutants](runs/function_mutants.rst), [home_29_port_stage](runs/home_29_port_stage.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
 | sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 12 with `--record` at commit 0ca7cf7, power 36.995 mW; run bank 11 on the earlier bench, 37.27 mW); top: **not signed off**, and not laid out on the present RTL; on the earlier RTL, run top 28's one whole run (4,830 s for its longest group, DRC on 410 windows): lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power (315.5 mW), RTL, exceptions, constrained, SDC, LVS trace, IR (1.634% VDD, 1.881% VSS), DRC, mutants, levels and goals pass: SIGNOFF FAIL, 25 passed; routing failed only on its stale pending row (no marker left; the row is removed and the group was run again alone, see Status); slack, electrical and clocks are open, each in `signoff/pending` | bank 11, top 28 |
