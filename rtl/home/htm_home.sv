@@ -97,6 +97,7 @@ module htm_home (
   logic [1:0]                   table_load;
   logic [1:0]                   open_valid;
   logic [511:0]                 slot_ages;
+  logic [15:0][31:0]            route_waiting;
   logic [31:0]                  slots_waiting_next;
   logic [31:0]                  slots_waiting_q;
   logic [31:0]                  slots_waiting_last_q;
@@ -365,13 +366,16 @@ module htm_home (
   // The route registers' slots arrive a cycle later than the wait queues', through their
   // columns' copies, so a request that moves from a wait queue to a route register would leave
   // a one-cycle gap. The table therefore takes the last two cycles' sets together.
+  for (genvar b = 0; b < 8; b++) begin : g_route_waiting
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      assign route_waiting[b * 2 + e] = dispatch_waiting_valid[b][e] ? 32'd1 << dispatch_waiting_slot[b][e] : 32'd0;
+    end
+  end
+
   always_comb begin
     slots_waiting_next = port_waiting[0] | port_waiting[1];
-    for (int b = 0; b < 8; b++) begin
-      for (int e = 0; e < 2; e++) begin
-        slots_waiting_next = slots_waiting_next
-                             | (dispatch_waiting_valid[b][e] ? 32'd1 << dispatch_waiting_slot[b][e] : 32'd0);
-      end
+    for (int i = 0; i < 16; i++) begin
+      slots_waiting_next = slots_waiting_next | route_waiting[i];
     end
   end
 

@@ -167,9 +167,8 @@ module htm_home_port (
   assign check_slot_select = check_select_q[39:8];
 
   assign checked_requester = follow(check_q[60:56], requester_q, open_valid, open_slot, open_age);
-  assign checked = '{data: check_q, select: check_select_q, requester: checked_requester,
-                     to_bank: check_to_bank, status: check_status, commit: check_commit,
-                     tie: check_tie};
+  assign checked = {check_q, check_select_q, checked_requester, check_to_bank, check_status, check_commit,
+                    check_tie};
 
   // Head: the oldest waiting entry, or the request just checked when none waits and the
   // top does not hold it back
