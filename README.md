@@ -68,7 +68,7 @@ are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 89f40be, which changed the top's port stage,
+The RTL is frozen at commit a24d916, which changed the top's port stage,
 table and register port from the RTL of commit 581f82c (the RTL of runs top 20
 to 28) for failing tests and placement reports named in their commits. A later
 RTL change needs a reason from a timing or power report, a review finding or a
