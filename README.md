@@ -213,5 +213,6 @@ Verilog, and rumur for the protocol models (Debian package `rumur`).
 and an empty `HOME` (`.ci/run` on a fresh clone of commit 83f3a30) it took
 10 minutes 19 seconds, 19 passed, 0 failed, beside the top's global route,
 on the machine of run bank 12 (23 minutes 15 seconds at commit 33923b5 on an
-earlier machine, beside the top's sign-off run). The twelve bench runs take
-about 18 s of simulation together.
+earlier machine, beside the top's sign-off run). The twelve bench runs took
+17.3 s of simulation together on commit a24d916 (`signoff run --only bench`,
+beside the top's global route).
