@@ -1,5 +1,5 @@
-Runs bank 12 and top 29: the port stage that checks every request the cycle after it is taken
-==============================================================================================
+Runs bank 12, top 29 and top 30: the port stage that checks every request the cycle after it is taken
+=======================================================================================================
 
 The RTL of commit 581f82c checked a request in the transaction table only when
 its port's head advanced, which needed room in the answer queue and the route
@@ -79,12 +79,36 @@ endpoints were the banks' request pins, fed by their route registers::
 
 The route registers of all eight columns stood at x 337 to 378 um and y 265 to
 294 um, in the middle of the north band, instead of above their banks (bank 0
-spans x 109 to 228 um, bank 3 x 501 to 620 um). The decoders that told the
-table which slots still had a request in a route register hung on those
-registers, and the placer pulled them to the table. The run was stopped in
-the repair rounds. Since commit 89f40be each column keeps a register copy of
-its route registers' valid bits and slots, which is what crosses to the
-table, and the table decodes them there.
+spans x 109 to 228 um, bank 3 x 501 to 620 um). The run was stopped in the
+repair rounds. The decoders that told the table which slots still had a
+request in a route register hung on those registers, and we took them for the
+pull. Since commit 89f40be each column keeps a register copy of its route
+registers' valid bits and slots, which is what crosses to the table, and the
+table decodes them there. Run top 30 shows that this was not the cause.
 
-Not run: detailed route, the ECOs, finishing and the top's sign-off of the
-present RTL.
+Run top 30
+----------
+
+Run top 30 ran the whole top flow again on commit 89f40be, with the final bank
+views from the floorplan on. Synthesis gave 36,721 cells, 33,501 without
+buffers and ties, which is what the size bar of 36,000 counts. Placement ended
+at -114.3 ps (TNS -632.6 ps), on ``array_wdata`` from ``u_reg_core.array_half_q``
+into banks 3 and 7 and on the outputs ``abort_slots`` (up to -68.0 ps). The
+route registers still stood in the middle of the north band (``valid_q[0]`` of
+the eight columns at x 318 to 404 um, ``credit_q`` beside them), so the copy
+registers were not what held them there. Each route register's data input is
+one net from the port to all eight columns, and its room and credit feed the
+ports' advance, so the placer has no pull toward the bank except the bank's
+pins.
+
+The global route did not converge: 364 overflows after 30 iterations (M4 159,
+M6 134, M2 69), 1,798,038 um of wire against 1,708,932 um in run top 29, and
+the flow stopped with ``GRT-0116`` after 67 minutes. 266 of the 330 congested
+cells lie at x 350 to 386 um and y 220 to 316 um, the vertical channel between
+banks 5 and 6 and the band above it, where the nets from the route registers
+in the middle go down to the banks.
+
+The next step is to hold each column's route registers above their bank (a
+placement region per column, or the registers placed by script before global
+placement), and then to judge the global route again. Not run: detailed route,
+the ECOs, finishing and the top's sign-off of the present RTL.

@@ -622,3 +622,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not routed
      - 5,654 hold buffers at the tree; route registers of all eight columns at x 337 to 378 um
      - :doc:`home_29_port_stage`
+   * - top 30
+     - commit 89f40be, final bank views of run bank 12
+     - the whole top flow from synthesis (36,721 cells; 33,501 as the size bar counts); global route did not converge and the flow stopped (GRT-0116)
+     - -114.3 at placement (TNS -632.6, array_wdata into banks 3 and 7, abort_slots)
+     - -632.6 at placement
+     - not recorded
+     - 364 after 30 iterations (1,798,038 um, 67 min), 266 of 330 congested cells in the channel between banks 5 and 6 and the band above it
+     - not routed
+     - route registers still in the middle of the north band (x 318 to 404 um)
+     - :doc:`home_29_port_stage`

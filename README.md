@@ -27,10 +27,9 @@ access that it ran (commit cd6098e). The bank's RTL did not change. Run bank
 12 rebuilt the bank from an empty build folder at commit 0ca7cf7 on this RTL
 and bench and signs off with SIGNOFF PASS (`signoff run --record`,
 `runs/signoff.csv`), with the figures of runs bank 8 to 11. The top has not
-yet been laid out to sign-off on the present RTL: run top 29 (record
-[home_29_port_stage](runs/home_29_port_stage.rst)) reached global route on
-the RTL of commit 78dacba and was stopped there, and its successor on commit
-89f40be was being placed when these figures were written. The top's layout
+yet been laid out to sign-off on the present RTL: runs top 29 and 30 (record
+[home_29_port_stage](runs/home_29_port_stage.rst)) stopped at global route,
+with the route registers placed in the middle of the north band. The top's layout
 figures below are therefore those of run top 28
 ([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)), the routed top of
 the earlier RTL (commit 581f82c) put through both routing ECOs, finished and
@@ -103,15 +102,18 @@ Open, each in `signoff/pending` where it is a sign-off item:
   port (specification, Routing and Transaction table), and the register
   port's core side answers only the access that it ran. The bench tests
   both (cases A to D in `hazards`, the register reset in `resets`); they fail
-  on the earlier RTL and pass now. Run top 29
-  ([home_29_port_stage](runs/home_29_port_stage.rst)) was stopped in global
-  route: every route register had been placed in the middle of the north
-  band (setup -589.4 ps before repair, against -231.9 ps in run top 25), which
-  commit 89f40be mends. The top's layout, its routing ECOs and its sign-off on
-  this RTL are still to run, so every top layout figure in this file is of the
-  earlier RTL. The routing ECO stages (`make eco-route-home`,
-  `make eco-route2-home`) stay in the flow's chain until the new layout shows
-  whether it needs them.
+  on the earlier RTL and pass now. Two top runs of this RTL
+  ([home_29_port_stage](runs/home_29_port_stage.rst)) placed every route
+  register in the middle of the north band instead of above its bank. Run top
+  29 reached -589.4 ps before repair at global route (run top 25: -231.9 ps)
+  and was stopped. Run top 30 (commit 89f40be) did not converge in global
+  route: 364 overflows, most in the channel between banks 5 and 6 and the band
+  above it. The route registers need holding above their banks (a placement
+  region per column) before the top is placed again. The top's layout, its
+  routing ECOs and its sign-off on this RTL are still to run, so every top
+  layout figure in this file is of the earlier RTL. The routing ECO stages
+  (`make eco-route-home`, `make eco-route2-home`) stay in the flow's chain
+  until the new layout shows whether it needs them.
 - The top's setup (record [home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)):
   -35.2 ps at SS on 3 endpoints at sign-off of run top 28 (run top 26:
   -41.7 ps on 6). The worst runs from the input `req0_valid` through SLVT
