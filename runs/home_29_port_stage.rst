@@ -108,7 +108,12 @@ cells lie at x 350 to 386 um and y 220 to 316 um, the vertical channel between
 banks 5 and 6 and the band above it, where the nets from the route registers
 in the middle go down to the banks.
 
-The next step is to hold each column's route registers above their bank (a
-placement region per column, or the registers placed by script before global
-placement), and then to judge the global route again. Not run: detailed route,
+One attempt followed on commit a24d916, with the flow changed only in a
+working copy: an inclusive region over the band above each column, holding
+that column's 1,376 route-register cells in all, created before global
+placement. The global placer diverged at its first iteration (``GPL-0304``,
+step length NaN), so the change was not kept. The next step is to hold each
+column's route registers above their bank by other means (an exclusive fence
+that leaves room for the other cells, or the registers placed by script and
+fixed before global placement), and then to judge the global route again. Not run: detailed route,
 the ECOs, finishing and the top's sign-off of the present RTL.

@@ -108,8 +108,10 @@ Open, each in `signoff/pending` where it is a sign-off item:
   29 reached -589.4 ps before repair at global route (run top 25: -231.9 ps)
   and was stopped. Run top 30 (commit 89f40be) did not converge in global
   route: 364 overflows, most in the channel between banks 5 and 6 and the band
-  above it. The route registers need holding above their banks (a placement
-  region per column) before the top is placed again. The top's layout, its
+  above it. An inclusive placement region per column made the global placer
+  diverge (GPL-0304) and was not kept. The route registers need holding above
+  their banks by a fence or by placing them by script before the top is placed
+  again. The top's layout, its
   routing ECOs and its sign-off on this RTL are still to run, so every top
   layout figure in this file is of the earlier RTL. The routing ECO stages
   (`make eco-route-home`, `make eco-route2-home`) stay in the flow's chain
