@@ -12,7 +12,7 @@ home_floorplan_inputs = build/htm_home/synth.stamp build/htm_home/bank_outline.l
 # the views by a few ps without moving a pin, and sign-off times the top with the views as they
 # are then. The GDS joins at the top's last stage.
 home_place_inputs = build/htm_home/floorplan.stamp flow/htm_home/place.mk flow/htm_home/pins.tcl \
-	flow/htm_home/scan_stitch.tcl
+	flow/htm_home/scan_stitch.tcl flow/htm_home/dispatch_place.tcl flow/htm_home/dispatch_release.tcl
 
 .PHONY: floorplan-home place-home cts-home grt-home route-home eco-home finish-home ir-floorplan-home early-home
 # The floorplan follows the bank's size and pins. The bank's obstructions change with its
