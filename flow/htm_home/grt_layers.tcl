@@ -4,6 +4,15 @@
 
 set_global_routing_layer_adjustment $::env(HOME_GRT_BOTTOM)-M8 $::env(HOME_GRT_ADJUSTMENT)
 set_global_routing_layer_adjustment M7 $::env(HOME_GRT_M7_ADJUSTMENT)
+
+# M2 to M6 keep more of their tracks. Every net between the spine and the north band, and every
+# net between the columns and the middle, crosses the band sideways. In run top 31 (route
+# registers over their columns) 2,282 nets crossed the band's cut at x = 380 um (1,739 in run top
+# 29), and the overflow at the global router's fifteenth extra iteration lay across the band's
+# whole height at x 372 to 392 um (3,064 congested edges). A region adjustment only reduces a
+# layer's tracks further, so the layers' own adjustment is lowered. With M4 to M6 alone at 0.10,
+# 280 edges still overflowed at the fifteenth iteration; with M2 to M6, 38.
+set_global_routing_layer_adjustment $::env(HOME_GRT_UPPER_LAYERS) $::env(HOME_GRT_UPPER_ADJUSTMENT)
 set_routing_layers -signal $::env(HOME_GRT_BOTTOM)-M8
 set_routing_layers -clock $::env(HOME_GRT_CLOCK_LAYERS)
 

@@ -18,6 +18,9 @@ export HOME_GRT_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # M7 carries only the straight drops over the banks, without pins or turns, and the M7 straps
 # already take about 40% of its tracks from the router's count (run top 13)
 export HOME_GRT_M7_ADJUSTMENT = 0.0
+# M2 to M6 for the global router, below the stock adjustment (flow/htm_home/grt_layers.tcl)
+export HOME_GRT_UPPER_LAYERS = M2-M6
+export HOME_GRT_UPPER_ADJUSTMENT = 0.10
 # The vertical channels' low layers for the global router (flow/htm_home/grt_pre.tcl): the
 # crossings between the spine and the north band then take M7 over the banks (run top 21's
 # probe on its global routes).
