@@ -632,3 +632,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not routed
      - route registers still in the middle of the north band (x 318 to 404 um)
      - :doc:`home_29_port_stage`
+   * - top 31
+     - commit a24d916, final bank views of run bank 12
+     - route registers set over their columns before global placement (commit 1b337b6); placement and tree; global route with the stock layer adjustment stopped at its 16th extra iteration; again with M2 to M6 at 0.10 (commit 876f3e2): no overflow, three repair rounds; not detail-routed, since setup on the global routes is far from met
+     - -116.4 at placement (array_addr into banks 0 and 4); -4.1 before global route; -485.9 on the global routes before repair (a scan path; -384.6 functional after the rounds, from the third round's parasitics); -368.9 after three rounds
+     - -260.8 at placement; -27,811 on the global routes before repair; -13,517 read back in the third round
+     - +29.5 before global route; -72.4 on the global routes before repair; -16.7 after three rounds
+     - 3,064 congested edges at iteration 15 with the stock adjustment (stopped); 0 with M2 to M6 at 0.10 (1,680,692 um, 30 min)
+     - not routed
+     - 5,101 hold buffers at the tree; the busiest cut of the north band carries 2,282 nets (run top 29: 2,030)
+     - :doc:`home_31_columns`

@@ -29,7 +29,9 @@ and bench and signs off with SIGNOFF PASS (`signoff run --record`,
 `runs/signoff.csv`), with the figures of runs bank 8 to 11. The top has not
 yet been laid out to sign-off on the present RTL: runs top 29 and 30 (record
 [home_29_port_stage](runs/home_29_port_stage.rst)) stopped at global route,
-with the route registers placed in the middle of the north band. The top's layout
+with the route registers placed in the middle of the north band. Run top 31
+(record [home_31_columns](runs/home_31_columns.rst)) holds them over their
+columns and reaches global route without overflow, see Status. The top's layout
 figures below are therefore those of run top 28
 ([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)), the routed top of
 the earlier RTL (commit 581f82c) put through both routing ECOs, finished and
@@ -44,7 +46,7 @@ are estimates.
 | throughput | at least 1.95 requests per cycle | 1.987 (1.985 before requests were checked the cycle after they are taken) | bench `workload` |
 | request to response without contention | at most 12 cycles | 11 (as before the new port stage; 10 in the RTL of run top 17) | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | **not met** on the present RTL: -114.3 ps (TNS -632.6 ps) at placement of commit 89f40be with the final bank views, on `array_wdata` from `u_reg_core.array_half_q` into banks 3 and 7, then the outputs `abort_slots` (up to -68.0 ps); met with the earlier RTL: -25.8 ps in run top 20 | top 30, [home_29_port_stage](runs/home_29_port_stage.rst) |
+| top setup at SS after placement | no worse than -56 ps | **not met** on the present RTL: -116.4 ps (TNS -260.8 ps, 5 endpoints) at placement with the route registers over their columns, on `array_addr[8]` from `u_reg_core.array_addr_q[8]` into banks 0 and 4 (run top 30, registers in the middle: -114.3 ps, TNS -632.6 ps); met with the earlier RTL: -25.8 ps in run top 20 | top 31, [home_31_columns](runs/home_31_columns.rst) |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
 | top setup / hold | 0 at SS and FF | hold **met** at SS, TT and FF in both modes (+5.9 ps at FF); setup **not met**: -35.2 ps at SS on 3 of 18,897 endpoints (45.1 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing with joined parasitics -83.2 ps setup at slow (into the banks) and +5.9 ps hold at fast (see Status); run top 26: -41.7 ps on 6 and +6.0 ps | top 28, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
@@ -102,18 +104,22 @@ Open, each in `signoff/pending` where it is a sign-off item:
   port (specification, Routing and Transaction table), and the register
   port's core side answers only the access that it ran. The bench tests
   both (cases A to D in `hazards`, the register reset in `resets`); they fail
-  on the earlier RTL and pass now. Two top runs of this RTL
+  on the earlier RTL and pass now. Runs top 29 and 30
   ([home_29_port_stage](runs/home_29_port_stage.rst)) placed every route
-  register in the middle of the north band instead of above its bank. Run top
-  29 reached -589.4 ps before repair at global route (run top 25: -231.9 ps)
-  and was stopped. Run top 30 (commit 89f40be) did not converge in global
-  route: 364 overflows, most in the channel between banks 5 and 6 and the band
-  above it. An inclusive placement region per column made the global placer
-  diverge (GPL-0304) and was not kept. The route registers need holding above
-  their banks by a fence or by placing them by script before the top is placed
-  again. The top's layout, its
-  routing ECOs and its sign-off on this RTL are still to run, so every top
-  layout figure in this file is of the earlier RTL. The routing ECO stages
+  register in the middle of the north band, and run top 30's global route
+  did not converge. Since commit 1b337b6 each column's route registers are
+  set over their bank by script before global placement and held there
+  through it. Run top 31 ([home_31_columns](runs/home_31_columns.rst)):
+  placement -116.4 ps (TNS -260.8 ps); the band's busiest cut then carries
+  2,282 nets, and the global route converged only once M2 to M6 kept 90% of
+  their tracks (commit 876f3e2), with no overflow. After the stage's three
+  repair rounds setup is -368.9 ps on the global routes, on long broadcast
+  nets (the ports' entries to the far columns, the column flags and the
+  register block's array bus to the banks), so detailed routing was not
+  started. A run with nets buffered to 100 um before global route was under
+  way when this was written. The top's detailed route, its ECOs and its
+  sign-off on this RTL are still to run, so every top layout figure in this
+  file is of the earlier RTL. The routing ECO stages
   (`make eco-route-home`, `make eco-route2-home`) stay in the flow's chain
   until the new layout shows whether it needs them.
 - The top's setup (record [home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)):
