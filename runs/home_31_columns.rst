@@ -184,7 +184,22 @@ while its final guide is 120 um of M7 and 60 um below. Whether the third
 round's reroute shortened these nets is not known until they are extracted
 from a routed or globally routed database again. The
 repair before global route buffers nets to 150 um on the placement's estimate,
-which gives these branches far less delay than the routed wire. A fourth copy
-runs the global-route stage again with nets buffered to 100 um before global
-route (``HOME_GRT_MAX_WIRE_LENGTH``). Detailed routing was not started, since
-setup on the global routes is far from met.
+which gives these branches far less delay than the routed wire.
+
+A fourth copy ran the stage again with nets buffered to 100 um before global
+route (``HOME_GRT_MAX_WIRE_LENGTH``). It inserted 4,854 and 2,675 buffers in
+the two long-wire passes (1,661 and 94 at 150 um), moved 3,084 and 2,672 of
+them from over the banks and channels onto the nearest rows, and ended the
+repair before global route at -266.0 ps against -230.1 ps. A drop over a bank
+is 119 um long, so at 100 um most crossing nets got a buffer over the bank,
+which then left the net's path for a row. The copy was stopped before global
+route and the setting is not kept.
+
+The rounds themselves show the same effect. Round 1's repair reached -68.8 ps
+on its own estimate, and the global routes after it read -415.2 ps: the
+repair puts new buffers on the straight line between their pins, over the
+banks, and 424 of them were then moved onto the nearest row. The long
+broadcast nets need their repeaters planned in the band, the channels and
+the spine, or per-column copies of the registers that drive them, as the
+route registers already have. Detailed routing was not started, since setup
+on the global routes is far from met.

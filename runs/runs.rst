@@ -640,5 +640,5 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - +29.5 before global route; -72.4 on the global routes before repair; -16.7 after three rounds
      - 3,064 congested edges at iteration 15 with the stock adjustment (stopped); 0 with M2 to M6 at 0.10 (1,680,692 um, 30 min)
      - not routed
-     - 5,101 hold buffers at the tree; the busiest cut of the north band carries 2,282 nets (run top 29: 2,030)
+     - 5,101 hold buffers at the tree; the busiest cut of the north band carries 2,282 nets (run top 29: 2,030); a copy with nets buffered to 100 um before global route was stopped at -266.0 ps before global route (-230.1 ps at 150 um)
      - :doc:`home_31_columns`

@@ -62,7 +62,7 @@ are estimates.
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
 | scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 28 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | both levels pass on the present RTL and bench (CI on commit 83f3a30; bank also in run bank 12's sign-off). The top's survivor in the new table check (slot 22's close taken from port 1's check of another slot) on commit 89f40be is now caught on a copy of the table by the `hazards` run's aborted, unclosed slots | [function_mutants](runs/function_mutants.rst), [home_29_port_stage](runs/home_29_port_stage.rst) |
+| mutants | 26 of 30 and 14 of 20 | both levels pass on the present RTL and bench (CI on commits 83f3a30 and 3f7524f; bank also in run bank 12's sign-off). The top's survivor in the new table check (slot 22's close taken from port 1's check of another slot) on commit 89f40be is now caught on a copy of the table by the `hazards` run's aborted, unclosed slots | [function_mutants](runs/function_mutants.rst), [home_29_port_stage](runs/home_29_port_stage.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
 | sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 12 with `--record` at commit 0ca7cf7, power 36.995 mW; run bank 11 on the earlier bench, 37.27 mW); top: **not signed off**, and not laid out on the present RTL; on the earlier RTL, run top 28's one whole run (4,830 s for its longest group, DRC on 410 windows): lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power (315.5 mW), RTL, exceptions, constrained, SDC, LVS trace, IR (1.634% VDD, 1.881% VSS), DRC, mutants, levels and goals pass: SIGNOFF FAIL, 25 passed; routing failed only on its stale pending row (no marker left; the row is removed and the group was run again alone, see Status); slack, electrical and clocks are open, each in `signoff/pending` | bank 11, top 28 |
@@ -95,7 +95,7 @@ functional mode), each seen to fail on a bad input, the top's IR (1.63% VDD
 and 1.88% VSS at sign-off, runs top 21 and 25),
 the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
 -25.8 ps in run top 20, against -56 ps), and CI from an empty build folder
-(10 minutes 19 seconds on commit 83f3a30, 19 passed, while the top's global route ran).
+(9 minutes 35 seconds on commit 3f7524f, 19 passed; 10 minutes 19 seconds on commit 83f3a30).
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
@@ -116,8 +116,11 @@ Open, each in `signoff/pending` where it is a sign-off item:
   repair rounds setup is -368.9 ps on the global routes, on long broadcast
   nets (the ports' entries to the far columns, the column flags and the
   register block's array bus to the banks), so detailed routing was not
-  started. A run with nets buffered to 100 um before global route was under
-  way when this was written. The top's detailed route, its ECOs and its
+  started. Buffering nets to 100 um before global route put their buffers
+  over the banks, which were then moved off the nets' paths, and made it
+  worse. The timing repair's own buffers meet the same fate (424 moved in the
+  first round). The long broadcast nets need repeaters planned in the band,
+  channels and spine, or per-column register copies. The top's detailed route, its ECOs and its
   sign-off on this RTL are still to run, so every top layout figure in this
   file is of the earlier RTL. The routing ECO stages
   (`make eco-route-home`, `make eco-route2-home`) stay in the flow's chain
@@ -220,9 +223,9 @@ Verilog, and rumur for the protocol models (Debian package `rumur`).
 `build/` holds every result and may be a link to a cache folder.
 
 `make ci` runs its steps in groups side by side. From an empty build folder
-and an empty `HOME` (`.ci/run` on a fresh clone of commit 83f3a30) it took
-10 minutes 19 seconds, 19 passed, 0 failed, beside the top's global route,
-on the machine of run bank 12 (23 minutes 15 seconds at commit 33923b5 on an
+and an empty `HOME` (`.ci/run` on a fresh clone of commit 3f7524f) it took
+9 minutes 35 seconds, 19 passed, 0 failed, on the machine of run bank 12
+(10 minutes 19 seconds at commit 83f3a30 beside the top's global route; 23 minutes 15 seconds at commit 33923b5 on an
 earlier machine, beside the top's sign-off run). The twelve bench runs took
 17.3 s of simulation together on commit a24d916 (`signoff run --only bench`,
 beside the top's global route).
