@@ -31,7 +31,8 @@ yet been laid out to sign-off on the present RTL: runs top 29 and 30 (record
 [home_29_port_stage](runs/home_29_port_stage.rst)) stopped at global route,
 with the route registers placed in the middle of the north band. Run top 31
 (record [home_31_columns](runs/home_31_columns.rst)) holds them over their
-columns and reaches global route without overflow, see Status. The top's layout
+columns and its global route has no overflow, but setup on the global routes
+is -368.9 ps after repair, so it was not detail-routed (see Status). The top's layout
 figures below are therefore those of run top 28
 ([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)), the routed top of
 the earlier RTL (commit 581f82c) put through both routing ECOs, finished and
