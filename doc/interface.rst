@@ -639,7 +639,9 @@ credits, so no ready signal crosses the partition boundary.
    * - ``array_valid``, ``array_write``
      - in
      - 1, 1
-     - array access pulse, only while the bank is idle
+     - array access pulse, only while the bank is idle; the bank takes
+       ``array_write``, ``array_addr`` and ``array_wdata`` at its edge, and they
+       hold their values until the next access
    * - ``array_addr``
      - in
      - 12

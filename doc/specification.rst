@@ -262,7 +262,12 @@ lands at the top in a register set per bank, loaded on that bank's
 ``array_done``, and the addressed bank's word is selected for the register block
 a cycle later. The register block sees done and data together two cycles after
 the bank's pulse, and the bank select starts from registers and not from the
-long wires of the eight banks. MBIST and array access are refused while a slot
+long wires of the eight banks. Each column (banks c and c + 4) takes the
+access from registers of its own in the register block, set in the north band
+above its pins and loaded as the access is issued: ``array_valid`` for one
+cycle, and ``array_write``, ``array_addr`` and ``array_wdata`` with the half
+that the access moves, held until the next access. A bank takes them only at
+the edge where its ``array_valid`` is high. MBIST and array access are refused while a slot
 is not free or a request is outstanding, and run only while the bank is
 otherwise idle. Macro enables are held low while ``scan_en`` is high.
 
@@ -363,8 +368,10 @@ lower slot, and sends the row of older slots with the request. The row is
 taken when the request leaves and not at its check, so a slot that was freed
 and opened again by another transaction while the request waited is compared
 by its new age. A slot that port 0's check opens in the same cycle is compared
-with port 1's requester directly. The ``retiring`` and ``overflowed`` vectors reach all
-banks through one register, which placement copies beside each column.
+with port 1's requester directly. The ``retiring`` and ``overflowed`` vectors reach the
+banks through a register in each column (banks c and c + 4), a copy of one
+central register that decides when they change, set in the north band above
+the column's pins.
 
 The requester's age is kept in the port beside the request, so the compare
 starts from registers and not from the slot state and the stored-age select.

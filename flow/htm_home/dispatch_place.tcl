@@ -10,6 +10,12 @@
 # + 19.5 to + 53 um), and held FIRM while the placer places the rest around them.
 # flow/htm_home/dispatch_release.tcl makes them PLACED again after global placement, so that
 # timing repair and detailed placement may still size and legalize them.
+#
+# Each column's copies of the table state (g_column[c], top level) and of the register block's
+# array bus (u_reg_core.g_column[c]) drive the pins of banks c and c + 4 alone. They are set the
+# same way, in the eight lowest rows of the band from 70 um to 116 um right of the column's left
+# edge, over the retiring (+ 37.6 to + 75 um), array_addr (+ 61 to + 73 um) and array_wdata
+# (+ 85 to + 93 um) pins, so that their drops cross the top row's bank straight down.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,29 +45,12 @@ if {[llength $band_rows] < 16} {
   utl::error FLW 961 "only [llength $band_rows] rows above the banks"
 }
 
-set placed 0
-for {set column 0} {$column < 8} {incr column} {
-  set bank [$block findInst u_bank$column]
-  if {$bank eq "NULL"} {
-    utl::error FLW 962 "no instance u_bank$column"
-  }
-  set prefix "g_dispatch\\\[$column\\\].u_dispatch."
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0} {
-      lappend cells $inst
-    }
-  }
-  if {[llength $cells] == 0} {
-    utl::error FLW 963 "no cells under g_dispatch\[$column\]"
-  }
-  # Bits of one register next to each other: sorted by name
+# Sets cells in rows row_first to row_last of the band, from x_min to x_max (DBU), in name
+# order, leaving a cell's width free after each for the buffers and gates that repair adds.
+proc home_set_strip {cells x_min x_max row_first row_last what} {
+  upvar 1 band_rows band_rows
   set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
-
-  # The top row's banks (4 to 7) take the lowest eight rows, the bottom row's the eight above them.
-  set x_min [expr {[[$bank getBBox] xMin] + round(8.0 * $dbu)}]
-  set x_max [expr {[[$bank getBBox] xMin] + round(68.0 * $dbu)}]
-  set row_index [expr {$column >= 4 ? 0 : 8}]
+  set row_index $row_first
   set x $x_min
   foreach inst $cells {
     set width [[$inst getMaster] getWidth]
@@ -69,8 +58,8 @@ for {set column 0} {$column < 8} {incr column} {
       incr row_index
       set x $x_min
     }
-    if {$row_index >= ($column >= 4 ? 8 : 16)} {
-      utl::error FLW 964 "g_dispatch\[$column\] does not fit its strip of eight rows"
+    if {$row_index > $row_last} {
+      utl::error FLW 964 "$what does not fit its strip of rows $row_first to $row_last"
     }
     lassign [lindex $band_rows $row_index] row_y row
     set site [[$row getSite] getWidth]
@@ -79,9 +68,52 @@ for {set column 0} {$column < 8} {incr column} {
     $inst setOrient [$row getOrient]
     $inst setLocation $x $row_y
     $inst setPlacementStatus FIRM
-    incr placed
-    # half the strip is left free for the buffers and gates that repair adds
     set x [expr {$x + 2 * $width}]
   }
+  return [llength $cells]
+}
+
+# Cells whose names start with one of the prefixes
+proc home_cells_named {block prefixes} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+set placed 0
+for {set column 0} {$column < 8} {incr column} {
+  set bank [$block findInst u_bank$column]
+  if {$bank eq "NULL"} {
+    utl::error FLW 962 "no instance u_bank$column"
+  }
+  set cells [home_cells_named $block [list "g_dispatch\\\[$column\\\].u_dispatch."]]
+  if {[llength $cells] == 0} {
+    utl::error FLW 963 "no cells under g_dispatch\[$column\]"
+  }
+  # The top row's banks (4 to 7) take the lowest eight rows, the bottom row's the eight above them.
+  set x_min [expr {[[$bank getBBox] xMin] + round(8.0 * $dbu)}]
+  set x_max [expr {[[$bank getBBox] xMin] + round(68.0 * $dbu)}]
+  set row_first [expr {$column >= 4 ? 0 : 8}]
+  incr placed [home_set_strip $cells $x_min $x_max $row_first [expr {$row_first + 7}] "g_dispatch\[$column\]"]
 }
 utl::info FLW 965 "$placed route-register cells set above their columns and held FIRM for global placement"
+
+set copies 0
+for {set column 0} {$column < 4} {incr column} {
+  set bank [$block findInst u_bank$column]
+  set cells [home_cells_named $block [list "g_column\\\[$column\\\]." "u_reg_core.g_column\\\[$column\\\]."]]
+  if {[llength $cells] == 0} {
+    utl::error FLW 968 "no cells under g_column\[$column\] or u_reg_core.g_column\[$column\]"
+  }
+  set x_min [expr {[[$bank getBBox] xMin] + round(70.0 * $dbu)}]
+  set x_max [expr {[[$bank getBBox] xMin] + round(116.0 * $dbu)}]
+  incr copies [home_set_strip $cells $x_min $x_max 0 7 "column copies g_column\[$column\]"]
+}
+utl::info FLW 969 "$copies column-copy cells set above their columns and held FIRM for global placement"

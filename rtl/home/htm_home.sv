@@ -115,6 +115,8 @@ module htm_home (
   logic [31:0]                  column_retiring_q;
   logic [31:0]                  column_overflowed_q;
   logic                         column_update;
+  logic [3:0][31:0]             column_retiring;
+  logic [3:0][31:0]             column_overflowed;
 
   // dispatch
   logic [7:0][1:0]              dispatch_offer;
@@ -201,9 +203,9 @@ module htm_home (
   logic                         mbist_start;
   logic                         mbist_busy;
   logic [7:0]                   array_valid;
-  logic                         array_write;
-  logic [11:0]                  array_addr;
-  logic [31:0]                  array_wdata;
+  logic [3:0]                   array_write;
+  logic [3:0][11:0]             array_addr;
+  logic [3:0][31:0]             array_wdata;
   logic [2:0]                   array_addr_bank;
   logic                         slot_busy;
 
@@ -425,15 +427,36 @@ module htm_home (
     .abort_pulse       (abort_slots)
   );
 
-  // Table state to the banks. One register feeds all columns, and placement copies it
-  // beside each column.
+  // Table state to the banks. The central register decides when the state changes, and each
+  // column (banks c and c + 4) has a copy of its own, loaded with it, which the placement sets
+  // in the north band above the column's pins. The table's wires then run in the band, where
+  // repeaters can stand, and only a copy's drop crosses the top row's bank. With one register
+  // for all eight banks, the global routes of run top 31 read -274.8 ps on overflowed and
+  // -157.9 ps on retiring into banks 0 and 4 before repair, on nets that cross a bank in one
+  // piece. Each copy equals the central register at every edge. keep: synthesis would merge
+  // the equal registers into one.
   assign column_update = column_retiring_q != retiring | column_overflowed_q != overflowed;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (core_reset | column_update) begin
       column_retiring_q <= core_reset ? 32'd0 : retiring;
       column_overflowed_q <= core_reset ? 32'd0 : overflowed;
     end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [31:0] retiring_q;
+    logic [31:0] overflowed_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (core_reset | column_update) begin
+        retiring_q <= core_reset ? 32'd0 : retiring;
+        overflowed_q <= core_reset ? 32'd0 : overflowed;
+      end
+    end
+
+    assign column_retiring[c] = retiring_q;
+    assign column_overflowed[c] = overflowed_q;
   end
 
   // Route registers. Each column loads from the offer and its own room, which is the
@@ -476,8 +499,8 @@ module htm_home (
     .in_slot           (route_entry[0][68:64]),
     .in_line           ({route_entry[0][63:32], 3'd0}),
     .in_older          (route_entry[0][31:0]),
-    .retiring          (column_retiring_q),
-    .overflowed        (column_overflowed_q),
+    .retiring          (column_retiring[0]),
+    .overflowed        (column_overflowed[0]),
     .in_credit         (bank_in_credit[0]),
     .rsp_credit        (rsp_credit[0]),
     .rsp_valid         (bank_rsp_valid[0]),
@@ -495,9 +518,9 @@ module htm_home (
     .mbist_done        (bank_mbist_done[0]),
     .mbist_fail        (bank_mbist_fail[0]),
     .array_valid       (array_valid[0]),
-    .array_write       (array_write),
-    .array_addr        (array_addr),
-    .array_wdata       (array_wdata),
+    .array_write       (array_write[0]),
+    .array_addr        (array_addr[0]),
+    .array_wdata       (array_wdata[0]),
     .array_done        (bank_array_done[0]),
     .array_rdata       (bank_array_rdata[0]),
     .ecc_corrected     (bank_ecc_corrected[0]),
@@ -519,8 +542,8 @@ module htm_home (
     .in_slot           (route_entry[1][68:64]),
     .in_line           ({route_entry[1][63:32], 3'd1}),
     .in_older          (route_entry[1][31:0]),
-    .retiring          (column_retiring_q),
-    .overflowed        (column_overflowed_q),
+    .retiring          (column_retiring[1]),
+    .overflowed        (column_overflowed[1]),
     .in_credit         (bank_in_credit[1]),
     .rsp_credit        (rsp_credit[1]),
     .rsp_valid         (bank_rsp_valid[1]),
@@ -538,9 +561,9 @@ module htm_home (
     .mbist_done        (bank_mbist_done[1]),
     .mbist_fail        (bank_mbist_fail[1]),
     .array_valid       (array_valid[1]),
-    .array_write       (array_write),
-    .array_addr        (array_addr),
-    .array_wdata       (array_wdata),
+    .array_write       (array_write[1]),
+    .array_addr        (array_addr[1]),
+    .array_wdata       (array_wdata[1]),
     .array_done        (bank_array_done[1]),
     .array_rdata       (bank_array_rdata[1]),
     .ecc_corrected     (bank_ecc_corrected[1]),
@@ -562,8 +585,8 @@ module htm_home (
     .in_slot           (route_entry[2][68:64]),
     .in_line           ({route_entry[2][63:32], 3'd2}),
     .in_older          (route_entry[2][31:0]),
-    .retiring          (column_retiring_q),
-    .overflowed        (column_overflowed_q),
+    .retiring          (column_retiring[2]),
+    .overflowed        (column_overflowed[2]),
     .in_credit         (bank_in_credit[2]),
     .rsp_credit        (rsp_credit[2]),
     .rsp_valid         (bank_rsp_valid[2]),
@@ -581,9 +604,9 @@ module htm_home (
     .mbist_done        (bank_mbist_done[2]),
     .mbist_fail        (bank_mbist_fail[2]),
     .array_valid       (array_valid[2]),
-    .array_write       (array_write),
-    .array_addr        (array_addr),
-    .array_wdata       (array_wdata),
+    .array_write       (array_write[2]),
+    .array_addr        (array_addr[2]),
+    .array_wdata       (array_wdata[2]),
     .array_done        (bank_array_done[2]),
     .array_rdata       (bank_array_rdata[2]),
     .ecc_corrected     (bank_ecc_corrected[2]),
@@ -605,8 +628,8 @@ module htm_home (
     .in_slot           (route_entry[3][68:64]),
     .in_line           ({route_entry[3][63:32], 3'd3}),
     .in_older          (route_entry[3][31:0]),
-    .retiring          (column_retiring_q),
-    .overflowed        (column_overflowed_q),
+    .retiring          (column_retiring[3]),
+    .overflowed        (column_overflowed[3]),
     .in_credit         (bank_in_credit[3]),
     .rsp_credit        (rsp_credit[3]),
     .rsp_valid         (bank_rsp_valid[3]),
@@ -624,9 +647,9 @@ module htm_home (
     .mbist_done        (bank_mbist_done[3]),
     .mbist_fail        (bank_mbist_fail[3]),
     .array_valid       (array_valid[3]),
-    .array_write       (array_write),
-    .array_addr        (array_addr),
-    .array_wdata       (array_wdata),
+    .array_write       (array_write[3]),
+    .array_addr        (array_addr[3]),
+    .array_wdata       (array_wdata[3]),
     .array_done        (bank_array_done[3]),
     .array_rdata       (bank_array_rdata[3]),
     .ecc_corrected     (bank_ecc_corrected[3]),
@@ -648,8 +671,8 @@ module htm_home (
     .in_slot           (route_entry[4][68:64]),
     .in_line           ({route_entry[4][63:32], 3'd4}),
     .in_older          (route_entry[4][31:0]),
-    .retiring          (column_retiring_q),
-    .overflowed        (column_overflowed_q),
+    .retiring          (column_retiring[0]),
+    .overflowed        (column_overflowed[0]),
     .in_credit         (bank_in_credit[4]),
     .rsp_credit        (rsp_credit[4]),
     .rsp_valid         (bank_rsp_valid[4]),
@@ -667,9 +690,9 @@ module htm_home (
     .mbist_done        (bank_mbist_done[4]),
     .mbist_fail        (bank_mbist_fail[4]),
     .array_valid       (array_valid[4]),
-    .array_write       (array_write),
-    .array_addr        (array_addr),
-    .array_wdata       (array_wdata),
+    .array_write       (array_write[0]),
+    .array_addr        (array_addr[0]),
+    .array_wdata       (array_wdata[0]),
     .array_done        (bank_array_done[4]),
     .array_rdata       (bank_array_rdata[4]),
     .ecc_corrected     (bank_ecc_corrected[4]),
@@ -691,8 +714,8 @@ module htm_home (
     .in_slot           (route_entry[5][68:64]),
     .in_line           ({route_entry[5][63:32], 3'd5}),
     .in_older          (route_entry[5][31:0]),
-    .retiring          (column_retiring_q),
-    .overflowed        (column_overflowed_q),
+    .retiring          (column_retiring[1]),
+    .overflowed        (column_overflowed[1]),
     .in_credit         (bank_in_credit[5]),
     .rsp_credit        (rsp_credit[5]),
     .rsp_valid         (bank_rsp_valid[5]),
@@ -710,9 +733,9 @@ module htm_home (
     .mbist_done        (bank_mbist_done[5]),
     .mbist_fail        (bank_mbist_fail[5]),
     .array_valid       (array_valid[5]),
-    .array_write       (array_write),
-    .array_addr        (array_addr),
-    .array_wdata       (array_wdata),
+    .array_write       (array_write[1]),
+    .array_addr        (array_addr[1]),
+    .array_wdata       (array_wdata[1]),
     .array_done        (bank_array_done[5]),
     .array_rdata       (bank_array_rdata[5]),
     .ecc_corrected     (bank_ecc_corrected[5]),
@@ -734,8 +757,8 @@ module htm_home (
     .in_slot           (route_entry[6][68:64]),
     .in_line           ({route_entry[6][63:32], 3'd6}),
     .in_older          (route_entry[6][31:0]),
-    .retiring          (column_retiring_q),
-    .overflowed        (column_overflowed_q),
+    .retiring          (column_retiring[2]),
+    .overflowed        (column_overflowed[2]),
     .in_credit         (bank_in_credit[6]),
     .rsp_credit        (rsp_credit[6]),
     .rsp_valid         (bank_rsp_valid[6]),
@@ -753,9 +776,9 @@ module htm_home (
     .mbist_done        (bank_mbist_done[6]),
     .mbist_fail        (bank_mbist_fail[6]),
     .array_valid       (array_valid[6]),
-    .array_write       (array_write),
-    .array_addr        (array_addr),
-    .array_wdata       (array_wdata),
+    .array_write       (array_write[2]),
+    .array_addr        (array_addr[2]),
+    .array_wdata       (array_wdata[2]),
     .array_done        (bank_array_done[6]),
     .array_rdata       (bank_array_rdata[6]),
     .ecc_corrected     (bank_ecc_corrected[6]),
@@ -777,8 +800,8 @@ module htm_home (
     .in_slot           (route_entry[7][68:64]),
     .in_line           ({route_entry[7][63:32], 3'd7}),
     .in_older          (route_entry[7][31:0]),
-    .retiring          (column_retiring_q),
-    .overflowed        (column_overflowed_q),
+    .retiring          (column_retiring[3]),
+    .overflowed        (column_overflowed[3]),
     .in_credit         (bank_in_credit[7]),
     .rsp_credit        (rsp_credit[7]),
     .rsp_valid         (bank_rsp_valid[7]),
@@ -796,9 +819,9 @@ module htm_home (
     .mbist_done        (bank_mbist_done[7]),
     .mbist_fail        (bank_mbist_fail[7]),
     .array_valid       (array_valid[7]),
-    .array_write       (array_write),
-    .array_addr        (array_addr),
-    .array_wdata       (array_wdata),
+    .array_write       (array_write[3]),
+    .array_addr        (array_addr[3]),
+    .array_wdata       (array_wdata[3]),
     .array_done        (bank_array_done[7]),
     .array_rdata       (bank_array_rdata[7]),
     .ecc_corrected     (bank_ecc_corrected[7]),

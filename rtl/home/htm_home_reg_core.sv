@@ -32,10 +32,11 @@ module htm_home_reg_core (
   input  logic [7:0]        mbist_done,
   input  logic [7:0]        mbist_fail,
 
+  // array bus, one copy for each column c, which serves banks c and c + 4
   output logic [7:0]        array_valid,
-  output logic              array_write,
-  output logic [11:0]       array_addr,
-  output logic [31:0]       array_wdata,
+  output logic [3:0]        array_write,
+  output logic [3:0][11:0]  array_addr,
+  output logic [3:0][31:0]  array_wdata,
   input  logic [7:0]        array_done,
   input  logic [31:0]       array_rdata,
   output logic [2:0]        array_bank,
@@ -93,8 +94,7 @@ module htm_home_reg_core (
   logic [31:0]  array_lo_q;
   logic [31:0]  array_hi_q;
   logic [7:0]   array_valid_q;
-  logic         array_write_q;
-  logic         array_half_q;
+  logic         array_half_next;
   logic         array_reply;
   logic         mbist_check;
   logic         mbist_end;
@@ -332,17 +332,51 @@ module htm_home_reg_core (
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset | state_q == ARRAY_ISSUE | array_valid_q != 8'd0) begin
       array_valid_q <= (~reset & state_q == ARRAY_ISSUE) ? (8'd1 << array_addr_q[14:12]) : 8'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_q == ARRAY_ISSUE) begin
-      array_write_q <= ~array_read_q;
-      array_half_q <= array_read_q ? array_step_q : ~array_step_q;
+  // The bus to the banks. Each column has registers of its own, which the placement sets in
+  // the north band above the column's pins, so that the wires from this block run in the band,
+  // where repeaters can stand, and only a register's drop crosses the top row's bank. With one
+  // bus for all eight banks, the global routes of run top 31 read -328.0 ps on array_addr and
+  // -122.0 ps on array_wdata into the banks before repair. Each column's valid bits are copies
+  // of array_valid_q. The address, write data and direction are loaded as the access is issued,
+  // with the half that it moves; the address and data registers they come from do not change
+  // at that edge (they load in EXECUTE and ARRAY_WAIT only), so in the cycle in which
+  // array_valid is high the bus carries the registers' half as before. A bank takes the bus
+  // only at the edge where its array_valid is high. keep: synthesis would merge equal
+  // registers.
+  assign array_half_next = array_read_q ? array_step_q : ~array_step_q;
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [1:0]  valid_q;
+    logic        write_q;
+    logic [11:0] addr_q;
+    logic [31:0] wdata_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset | state_q == ARRAY_ISSUE | array_valid_q != 8'd0) begin
+        valid_q <= (~reset & state_q == ARRAY_ISSUE) ? {array_addr_q[14:12] == 3'(c + 4), array_addr_q[14:12] == 3'(c)}
+                                                     : 2'd0;
+      end
     end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (state_q == ARRAY_ISSUE) begin
+        write_q <= ~array_read_q;
+        addr_q <= {array_half_next, array_addr_q[10:0]};
+        wdata_q <= array_half_next ? array_hi_q : array_lo_q;
+      end
+    end
+
+    assign array_valid[c] = valid_q[0];
+    assign array_valid[c + 4] = valid_q[1];
+    assign array_write[c] = write_q;
+    assign array_addr[c] = addr_q;
+    assign array_wdata[c] = wdata_q;
   end
 
   // ECC counters, saturating, cleared by any write. Each keeps a flag for its top value,
@@ -383,10 +417,6 @@ module htm_home_reg_core (
   assign quiesce = quiesce_q;
   assign mbist_start = mbist_start_q;
   assign mbist_busy = mbist_busy_q;
-  assign array_valid = array_valid_q;
-  assign array_write = array_write_q;
-  assign array_addr = {array_half_q, array_addr_q[10:0]};
-  assign array_wdata = array_half_q ? array_hi_q : array_lo_q;
   assign array_bank = array_addr_q[14:12];
 
 endmodule
