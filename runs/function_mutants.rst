@@ -323,6 +323,10 @@ bank's check then passes (26 of 30 and the control bar, 439 s at ``-j 3``).
      - commit 89f40be
      - passes both bars
      - 1,390 s at ``-j 3``
+   * - htm_home
+     - commit 37dac9f (column copies)
+     - passes both bars; the seven survivors are among the top survivors listed above
+     - 439 s for the mutants alone, run with coverage (``signoff run --only coverage,mutants``)
 
 One top survivor on commit 89f40be lies in the new table check: slot 22's
 close taken whenever port 1's check is a commit or an abort, whatever slot it
@@ -333,3 +337,10 @@ bank, leaves them unclosed while port 1 commits the other two, and reads each
 a sweep's time later. A copy of the table with that mutant fails it on slot 22
 (answered grant, expected aborted), and the unchanged RTL passes. The mutant
 check has not been run again on this bench.
+
+On commit 37dac9f, which gives each column's banks their own copies of the
+table state and the array bus, the top's check passes both bars again (CI on
+that commit, and a run with coverage alone). Its survivors are the signature
+reads of ``u_bank4``, the drain row of ``u_bank6``, the test pin of
+``u_bank4``'s root gate and the four control survivors of banks 1, 2 and 4
+listed above; none lies in the new copies.

@@ -70,11 +70,14 @@ are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit a24d916, which changed the top's port stage,
-table and register port from the RTL of commit 581f82c (the RTL of runs top 20
-to 28) for failing tests and placement reports named in their commits. A later
-RTL change needs a reason from a timing or power report, a review finding or a
-failing test, named in its commit.
+The RTL is frozen at commit 37dac9f. Commit a24d916 changed the top's port
+stage, table and register port from the RTL of commit 581f82c (the RTL of runs
+top 20 to 28) for failing tests and placement reports named in their commits.
+Commit 37dac9f gave each column's two banks their own copies of the table
+state (`retiring`, `overflowed`) and of the register block's array bus, for
+the global-route reports of run top 31 named in it; the bank's RTL did not
+change. A later RTL change needs a reason from a timing or power report, a
+review finding or a failing test, named in its commit.
 
 ## Status
 
