@@ -1,0 +1,134 @@
+Run top 32: column copies of the table state and the array bus
+===============================================================
+
+Run top 31 (:doc:`home_31_columns`) held the route registers over their
+columns, but its global routes read far worse than the placement's estimate
+on nets that left one register in the middle of the north band for all eight
+banks. Read before repair, from ``5_1_grt_unrepaired.odb`` and the first
+round's SPEF (504 failing endpoints, TNS -27,811 ps), the functional misses
+fell into these groups, among others::
+
+   endpoints  worst (ps)  TNS (ps)  from -> to (any bank)
+        42      -157.9    -2,819.1  column_retiring_q -> retiring
+        32      -274.8    -2,118.2  column_overflowed_q -> overflowed
+        40      -103.7    -1,739.5  u_table.g_slot[].state_q -> route1_q (route registers)
+        28      -141.9    -1,494.8  g_dispatch[].valid_q -> in_line
+        38      -109.0    -1,426.9  g_arrival[].landed -> u_table.g_slot[].wait_q
+        28      -180.3    -1,285.6  u_port0.wait_count_q -> route0_q
+         6      -328.0      -899.1  u_reg_core.array_addr_q -> array_addr
+        16      -122.0      -559.1  u_reg_core.array_half_q -> array_wdata
+
+On the worst overflowed path the register drove a chain of six ``wire*``
+repeaters from the long-wire repair, one of whose nets read 50.3 fF and
+190 ps of wire once routed (on the worst array_addr path 63.5 fF and 264 ps):
+the nets cross the top row's banks and the spine, where no repeater can
+stand.
+
+Commit 37dac9f gives each column (banks c and c + 4) its own copies: of
+``column_retiring_q`` and ``column_overflowed_q`` (same data and enable as the
+central register, which still decides when they change), and, in the
+register block, of the array bus (``array_valid`` bits, and ``array_write``,
+``array_addr`` and ``array_wdata`` loaded as an access is issued, with the
+half that it moves). The placement hook sets the 444 copies FIRM in the eight
+lowest rows of the band from 70 to 116 um right of the column's left edge,
+over the banks' ``retiring``, ``array_addr`` and ``array_wdata`` pins, and
+releases them after global placement with the route registers. The table's
+and the register block's wires then run in the band, and only a copy's drop
+crosses the top row's bank. Synthesis keeps the copies (``keep``): 37,787
+cells, and ``signoff run --only size`` passes.
+
+Run top 32 ran the whole top flow from synthesis on commit 37dac9f with the
+final bank views of run bank 12, 8 threads to global route and 14 for
+detailed routing.
+
+Placement
+---------
+
+::
+
+   [INFO FLW-0965] 1376 route-register cells set above their columns and held FIRM for global placement
+   [INFO FLW-0969] 444 column-copy cells set above their columns and held FIRM for global placement
+   [INFO FLW-0967] 1820 route-register and column-copy cells released for repair and detailed placement
+
+Setup after detailed placement (SS, placement's estimate, ideal clocks) is
+met: worst slack +0.31 ps, TNS 0, against -116.4 ps (TNS -260.8 ps) in run
+top 31. The worst path runs from ``u_port1.wait_count_q[0]`` through the
+port's head select and the table's row of older slots to
+``g_dispatch[7].u_dispatch.route1_q[27]``. The placement goal of -56 ps is met
+again on the present RTL. The report lists 42 slew and 16 hold violators
+before the tree.
+
+Nets with a pin in the band that cross a vertical cut, counted on the tree
+database (``4_cts.odb``) as in run top 31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut at x (um)
+     - 200
+     - 260
+     - 320
+     - 380
+     - 440
+     - 500
+   * - run top 31
+     - 759
+     - 1,655
+     - 2,033
+     - 2,282
+     - 1,123
+     - 763
+   * - run top 32
+     - 692
+     - 1,744
+     - 1,880
+     - 1,758
+     - 1,185
+     - 718
+
+Clock tree
+----------
+
+The tree stage balanced the top's registers to 528 to 627 ps at SS (p10 to
+p90 566 to 584 ps), the bank clock pins at 291 to 292 ps, and added 6,336 hold
+buffers (run top 31: 5,101), most of them while ``scan_head_0/SI`` stayed at
+-82.4 ps. Hold then met with its margin (+15.0 ps).
+
+Global route
+------------
+
+The repair before global route ended at +0.3 ps setup (TNS 0) and +29.4 ps
+hold, after the long-wire repair left -78.2 ps (run top 31: -4.1 ps and
++29.5 ps, from -230.1 ps). The global route, with M2 to M6 at 0.10 (commit
+876f3e2), had no overflow and took 6 minutes (1,555,672 um), against 30
+minutes and 1,680,692 um in run top 31. The whole stage took 35 minutes
+(run top 31: 1 h 46 min)::
+
+   [INFO FLW-0984] global routes before repair: setup WNS -116.0 ps TNS -5758.6 ps at slow, hold WNS -11.9 ps at fast
+   [INFO FLW-0982] after repair round 1: setup WNS -231.5 ps at slow, hold WNS -108.6 ps at fast, 4 clock nets over the slew threshold
+   [INFO FLW-0982] after repair round 2: setup WNS -163.8 ps at slow, hold WNS 1.3 ps at fast, 4 clock nets over the slew threshold
+   [INFO FLW-0988] round 3, global-route parasitics read back: setup WNS -153.6 ps TNS -3454.2 ps at slow, hold WNS -1.4 ps at fast
+   [INFO FLW-0982] after repair round 3: setup WNS -151.5 ps at slow, hold WNS -30.0 ps at fast, 4 clock nets over the slew threshold
+
+Each round's setup repair ended at or above 0 on its own estimate (the nets it
+changes keep the placement's estimate until the round's incremental route),
+and the global routes after it read worse. Round 1 also gave 22 clock nets
+clock buffers, and hold fell to -108.6 ps until round 2 repaired it.
+
+Read with the third round's parasitics, 66 endpoints fail (TNS -3,454 ps),
+and 45 of them are the two ports' entries into the route registers::
+
+   endpoints  worst (ps)  TNS (ps)  from -> to
+        21      -153.6    -1,021.1  u_port1.wait_count_q -> route1_q
+        24       -88.3      -894.7  u_port0.wait_count_q -> route0_q
+         4       -51.4      -119.5  u_table.g_slot[].state_q -> route1_q
+         2       -41.5       -80.2  u_table.g_slot[].pulse_q -> abort_slots
+         1       -45.3              u_table.g_slot[].state_q -> a clock gate's enable
+
+No copy's path is among them. The worst path takes 673 ps of logic from the
+port's ``wait_count_q`` through the head select and the row of older slots
+(bit 23 of ``in_older``) to the entry's last gate in the middle of the band,
+then 350 ps to reach column 7's route register through two buffers, whose nets
+carry 37.0 and 34.4 fF, with 310 ps of slew at the register.
+
+Detailed routing started from this database (``make route-home``, 14 threads).
