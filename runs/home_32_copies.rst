@@ -131,4 +131,61 @@ port's ``wait_count_q`` through the head select and the row of older slots
 then 350 ps to reach column 7's route register through two buffers, whose nets
 carry 37.0 and 34.4 fF, with 310 ps of slew at the register.
 
-Detailed routing started from this database (``make route-home``, 14 threads).
+A copy ran the stage again with M2 to M6 at the stock 0.25, to see whether
+the smaller demand now lets the global route converge with more room for the
+detailed router. Its congestion reports listed 750, 29, 258 and 16 congested
+edges at extra iterations 5, 10, 15 and 20, and it had not converged after
+26 minutes. It was stopped, since the detailed route on the 0.10 routes had
+by then finished, and the setting is not changed.
+
+Detailed route
+--------------
+
+``make route-home`` on 14 threads took 1 h 25 min (peak 28.6 GB), against
+2 h 22 min for run top 25. Violations after each pass::
+
+   65,232  22,382  20,050  4,092  1,913  1,200  727  492  294  183  90  39  20
+
+The router stopped after pass 12 (the thirteenth), as set, with 20 markers (9 metal
+spacing, 8 LEF, 3 shorts), which the routing ECOs repair. The routed wires
+are 1,447,607 um.
+
+ECO on the routed database
+--------------------------
+
+``make eco-home`` extracted the routed wires and swapped Vt on the same
+wires::
+
+   [INFO FLW-0961] routed, extracted: setup WNS -215.2 ps TNS -43415.4 ps at slow, hold WNS -36.4 ps at fast
+   [INFO FLW-0971] 976 drivers of pins over the slew limit take the fastest Vt
+   [INFO FLW-0965] 2194 cells swapped to a faster Vt
+   [INFO FLW-0961] after the ECO, same wires: setup WNS -51.5 ps TNS -964.5 ps at slow, hold WNS -36.4 ps at fast
+   [INFO FLW-0979] 23 cells swapped to a slower Vt for hold
+   [INFO FLW-0969] 2217 Vt swaps made on the routed database
+
+The extracted wires read far worse than the global routes (TNS -43,415 ps
+against -3,454 ps read back in the third round), and the Vt swaps took back
+most of it. Read from ``5_6_eco.odb`` with the stage's SPEF, 60 endpoints fail
+setup::
+
+   endpoints  worst (ps)  TNS (ps)  from -> to
+        1       -51.7               g_dispatch[].room -> a clock gate's enable
+        1       -51.5               g_dispatch[].credit_q -> a bank
+        6       -49.8      -143.3   u_port1.wait_count_q -> route1_q
+       23       -49.7      -618.6   u_table.g_slot[].pulse_q -> abort_slots
+        7       -20.7       -75.2   u_port0.wait_count_q -> route0_q
+
+Hold misses (8 endpoints, -36.4 ps worst) are scan-shift paths into the
+column copies, such as ``u_reg_core.g_column[1].valid_q[1]/SI`` (-36.4 ps) and
+``g_column[0].overflowed_q[0]/SI`` (-14.8 ps). Each set of copies shares one
+clock gate with its central register, because the copies share its enable,
+and the gate stands in the middle of the band (read from ``5_6_eco.odb``:
+``_63984_`` clocks the central table-state register and all 256 of its
+copies, ``_63932_`` and ``_63931_`` the array bus's copies, all three at x 397
+to 399 um). The copies' clock arrives at
+up to 623 ps at FF, against about 350 ps for their neighbours in the scan
+chain. A gate of each column's own, set beside its copies, would need either
+clock-gate instances in the RTL kept apart from synthesis's merging, or a
+clone of the gate for each column after placement. Neither is in this run.
+The same gate's enable (``column_update``) is also among the misses at
+global route (-45.3 ps from ``u_table.g_slot[].state_q``).

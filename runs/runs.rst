@@ -642,3 +642,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - not routed
      - 5,101 hold buffers at the tree; the busiest cut of the north band carries 2,282 nets (run top 29: 2,030); a copy with nets buffered to 100 um before global route was stopped at -266.0 ps before global route (-230.1 ps at 150 um)
      - :doc:`home_31_columns`
+   * - top 32
+     - commit 37dac9f (column copies of the table state and the array bus), final bank views of run bank 12
+     - the whole top flow from synthesis (37,787 cells); placement, tree, global route (no overflow, 6 min), detailed route (20 markers after pass 12, 1 h 25 min on 14 threads), the Vt-swap ECO, the first routing ECO (see the record for where it stopped)
+     - +0.31 at placement (met; route1_q of column 7 from port 1); +0.3 before global route; -116.0 on the global routes before repair, -151.5 after three rounds; -215.2 extracted after detailed route; -51.5 after the Vt swaps (60 endpoints: a route register's room into a clock gate, abort_slots, the ports' entries)
+     - 0 at placement; -5,759 on the global routes before repair; -43,415 extracted after detailed route; -964.5 after the Vt swaps
+     - +29.4 before global route; -11.9 on the global routes before repair; -30.0 after three rounds; -36.4 extracted (scan shift into the column copies, clocked late behind one central gate)
+     - 0 (1,555,672 um, 6 min)
+     - 20 markers after detailed route
+     - 6,336 hold buffers at the tree; the busiest cut of the band carries 1,880 nets (run top 31: 2,282); 1,519 pins over 300 ps of slew on the extracted wires before the routing ECO
+     - :doc:`home_32_copies`
