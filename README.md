@@ -22,17 +22,21 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst).
 
 The RTL changed after the last layouts: every request is now checked in the
 transaction table in the cycle after it is taken (commits 9c93a77, b4454f3,
-78dacba and 89f40be), and the register port's core side answers only the
-access that it ran (commit cd6098e). The bank's RTL did not change. Run bank
+78dacba and 89f40be), the register port's core side answers only the
+access that it ran (commit cd6098e), and each column's two banks take the
+table state and the array bus from copies of their own (commit 37dac9f). The
+bank's RTL did not change. Run bank
 12 rebuilt the bank from an empty build folder at commit 0ca7cf7 on this RTL
 and bench and signs off with SIGNOFF PASS (`signoff run --record`,
 `runs/signoff.csv`), with the figures of runs bank 8 to 11. The top has not
-yet been laid out to sign-off on the present RTL: runs top 29 and 30 (record
-[home_29_port_stage](runs/home_29_port_stage.rst)) stopped at global route,
-with the route registers placed in the middle of the north band. Run top 31
-(record [home_31_columns](runs/home_31_columns.rst)) holds them over their
-columns and its global route has no overflow, but setup on the global routes
-is -368.9 ps after repair, so it was not detail-routed (see Status). The top's layout
+yet been laid out to sign-off on the present RTL. Runs top 29 to 31 (records
+[home_29_port_stage](runs/home_29_port_stage.rst) and
+[home_31_columns](runs/home_31_columns.rst)) stopped at global route. Run top
+32 (record [home_32_copies](runs/home_32_copies.rst), commit 37dac9f) meets
+setup at placement, routes globally without overflow, is detail-routed with
+20 markers, and reads -51.5 ps setup and -36.4 ps hold on its extracted
+wires after the Vt-swap ECO; its routing ECOs, finishing and sign-off are
+still to run (see Status). The top's layout
 figures below are therefore those of run top 28
 ([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)), the routed top of
 the earlier RTL (commit 581f82c) put through both routing ECOs, finished and
@@ -47,7 +51,7 @@ are estimates.
 | throughput | at least 1.95 requests per cycle | 1.987 (1.985 before requests were checked the cycle after they are taken) | bench `workload` |
 | request to response without contention | at most 12 cycles | 11 (as before the new port stage; 10 in the RTL of run top 17) | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | **not met** on the present RTL: -116.4 ps (TNS -260.8 ps, 5 endpoints) at placement with the route registers over their columns, on `array_addr[8]` from `u_reg_core.array_addr_q[8]` into banks 0 and 4 (run top 30, registers in the middle: -114.3 ps, TNS -632.6 ps); met with the earlier RTL: -25.8 ps in run top 20 | top 31, [home_31_columns](runs/home_31_columns.rst) |
+| top setup at SS after placement | no worse than -56 ps | met on the present RTL: +0.31 ps (TNS 0) with the column copies, worst from `u_port1.wait_count_q[0]` to column 7's route register (run top 31 without the copies: -116.4 ps; earlier RTL: -25.8 ps in run top 20) | top 32, [home_32_copies](runs/home_32_copies.rst) |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
 | top setup / hold | 0 at SS and FF | hold **met** at SS, TT and FF in both modes (+5.9 ps at FF); setup **not met**: -35.2 ps at SS on 3 of 18,897 endpoints (45.1 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing with joined parasitics -83.2 ps setup at slow (into the banks) and +5.9 ps hold at fast (see Status); run top 26: -41.7 ps on 6 and +6.0 ps | top 28, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
@@ -98,8 +102,9 @@ shift simulation, power ratios, flat timing, the banks' scan_in held in the
 functional mode), each seen to fail on a bad input, the top's IR (1.63% VDD
 and 1.88% VSS at sign-off, runs top 21 and 25),
 the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
--25.8 ps in run top 20, against -56 ps), and CI from an empty build folder
-(9 minutes 35 seconds on commit 3f7524f, 19 passed; 10 minutes 19 seconds on commit 83f3a30).
++0.31 ps in run top 32 on the present RTL, against -56 ps), and CI from an
+empty build folder (11 minutes 34 seconds on commit 37dac9f, 19 passed;
+9 minutes 35 seconds on commit 3f7524f).
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
@@ -108,27 +113,30 @@ Open, each in `signoff/pending` where it is a sign-off item:
   port (specification, Routing and Transaction table), and the register
   port's core side answers only the access that it ran. The bench tests
   both (cases A to D in `hazards`, the register reset in `resets`); they fail
-  on the earlier RTL and pass now. Runs top 29 and 30
-  ([home_29_port_stage](runs/home_29_port_stage.rst)) placed every route
-  register in the middle of the north band, and run top 30's global route
-  did not converge. Since commit 1b337b6 each column's route registers are
-  set over their bank by script before global placement and held there
-  through it. Run top 31 ([home_31_columns](runs/home_31_columns.rst)):
-  placement -116.4 ps (TNS -260.8 ps); the band's busiest cut then carries
-  2,282 nets, and the global route converged only once M2 to M6 kept 90% of
-  their tracks (commit 876f3e2), with no overflow. After the stage's three
-  repair rounds setup is -368.9 ps on the global routes, on long broadcast
-  nets (the ports' entries to the far columns, the column flags and the
-  register block's array bus to the banks), so detailed routing was not
-  started. Buffering nets to 100 um before global route put their buffers
-  over the banks, which were then moved off the nets' paths, and made it
-  worse. The timing repair's own buffers meet the same fate (424 moved in the
-  first round). The long broadcast nets need repeaters planned in the band,
-  channels and spine, or per-column register copies. The top's detailed route, its ECOs and its
-  sign-off on this RTL are still to run, so every top layout figure in this
-  file is of the earlier RTL. The routing ECO stages
-  (`make eco-route-home`, `make eco-route2-home`) stay in the flow's chain
-  until the new layout shows whether it needs them.
+  on the earlier RTL and pass now. Runs top 29 to 31 stopped at global route
+  ([home_29_port_stage](runs/home_29_port_stage.rst),
+  [home_31_columns](runs/home_31_columns.rst)): first the route registers
+  sat in the middle of the north band, then, set over their columns (commit
+  1b337b6), the global routes read -485.9 ps before repair on nets from one
+  register in the middle to all eight banks, which cross a bank in one
+  piece. Commit 37dac9f gives each column copies of the table state and of
+  the register block's array bus, set above its pins. Run top 32
+  ([home_32_copies](runs/home_32_copies.rst)): placement +0.31 ps; global
+  route without overflow in 6 minutes (M2 to M6 at 0.10, commit 876f3e2;
+  the stock 0.25 still did not converge in a copy); -151.5 ps after the
+  global-route repair rounds, which each read worse after their reroute
+  than on their own estimate; detailed route 1 h 25 min, 20 markers;
+  extracted -215.2 ps (TNS -43.4 ns), -51.5 ps after the Vt-swap ECO on 60
+  endpoints (a route register's room into a clock gate, `abort_slots`, the
+  ports' entries into the far route registers). Hold -36.4 ps on scan-shift
+  paths into the column copies: each set of copies shares one clock gate
+  with its central register in the middle of the band, so their clock is
+  up to 270 ps late at FF. A gate for each column is not built yet. 1,519
+  pins read over 300 ps of slew on the extracted wires, most on nets with
+  no row near their middle. The routing ECOs, finishing and sign-off of
+  this layout are still to run, so the top's layout figures in the table
+  are of the earlier RTL. The routing ECO stages
+  (`make eco-route-home`, `make eco-route2-home`) stay in the flow's chain.
 - The top's setup (record [home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)):
   -35.2 ps at SS on 3 endpoints at sign-off of run top 28 (run top 26:
   -41.7 ps on 6). The worst runs from the input `req0_valid` through SLVT
