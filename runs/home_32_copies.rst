@@ -146,6 +146,12 @@ Detailed route
 
    65,232  22,382  20,050  4,092  1,913  1,200  727  492  294  183  90  39  20
 
+.. figure:: home_32_route.png
+
+   Run top 32 detail-routed (``5_route_routed.odb``, before the ECOs), drawn
+   by ``make report-home STAGE=5_route_routed``: the band's wires and the
+   drops on M7 over the top row to the spine.
+
 The router stopped after pass 12 (the thirteenth), as set, with 20 markers (9 metal
 spacing, 8 LEF, 3 shorts), which the routing ECOs repair. The routed wires
 are 1,447,607 um.
