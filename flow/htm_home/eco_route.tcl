@@ -307,8 +307,8 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-source flow/htm_home/eco_route_common.tcl
-eco_detailed_route $::env(REPORTS_DIR)/5_7_eco_route_drc.rpt $::env(RESULTS_DIR)/maze_eco.log $arguments
+detailed_route -output_drc $::env(REPORTS_DIR)/5_7_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 {*}$arguments
 if {![design_is_routed]} {
   utl::error FLW 948 "nets left unrouted by the ECO's detailed route"
 }

@@ -1,5 +1,4 @@
-# Procedures of the top's routing ECOs, sourced by flow/htm_home/eco_route2.tcl and
-# flow/htm_home/eco_route.tcl
+# Procedures of the top's routing ECOs, sourced by flow/htm_home/eco_route2.tcl
 #
 # flow/htm_home/eco_route.tcl, the first routing ECO, holds the same steps inline; it is an input
 # of its stage, whose result the second ECO reads, and takes these procedures when it next runs.
@@ -202,46 +201,10 @@ proc eco_reroute {before extra_nets marker_report congestion_report drc_report m
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  eco_detailed_route $drc_report $maze_log $arguments
+  detailed_route -output_drc $drc_report -output_maze $maze_log \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 {*}$arguments
   if {![design_is_routed]} {
     utl::error FLW 756 "nets left unrouted by the ECO's detailed route"
-  }
-}
-
-# Detailed route of the nets without wires. The router can stop with DRT-1231 on a pin that has
-# no access point, on a net that the ECO did not touch (run top 32's first routing ECO, six
-# minutes in: the scan enable at a flop's SE pin). The pin's net then loses its wires too, and
-# the route runs again, up to four times; any other error stops the stage. The router's output
-# is captured to find the pin, and still goes to the log.
-proc eco_detailed_route {drc_report maze_log arguments} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -output_maze $maze_log \
-                         -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 {*}$arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$message ne "DRT-1231" || $attempt >= 5
-        || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error $message
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 758 "no instance for the pin $pin of DRT-1231"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 759 "no net on the pin $pin of DRT-1231"
-    }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    utl::info FLW 760 "detailed route attempt $attempt stopped on $pin without access point: net [$net getName] loses its wires, and the route runs again"
   }
 }
 

@@ -97,7 +97,7 @@ home_lefs_aside = mkdir -p build/htm_home/objects/aside && \
 # the flow's extraction leaves room for the difference between the two. A repeater drives up to
 # three quarters of its net's wire (flow/htm_home/eco_route.tcl): in run top 26's first ECO a BUFx4f
 # drove 50.7 fF of it with 118 ps of delay, so the repeaters are BUFx12f.
-home_eco_route_inputs = build/htm_home/eco.stamp flow/htm_home/eco_route.tcl flow/htm_home/eco_route_common.tcl flow/htm_home/onto_rows.tcl \
+home_eco_route_inputs = build/htm_home/eco.stamp flow/htm_home/eco_route.tcl flow/htm_home/onto_rows.tcl \
 	flow/htm_home/grt_layers.tcl flow/htm_home/clock_slew.tcl flow/htm_home/flow.sdc constraints/htm_home/func.sdc \
 	build/htm_home/reports/5_route_drc.rpt
 home_eco_route_run = NUM_CORES=$(HOME_ROUTE_CORES) run RUN_SCRIPT=flow/htm_home/eco_route.tcl ECO_SLEW_TARGET=300 \
