@@ -195,3 +195,36 @@ clock-gate instances in the RTL kept apart from synthesis's merging, or a
 clone of the gate for each column after placement. Neither is in this run.
 The same gate's enable (``column_update``) is also among the misses at
 global route (-45.3 ps from ``u_table.g_slot[].state_q``).
+
+First routing ECO (stopped, not kept)
+-------------------------------------
+
+``make eco-route-home`` read the ECO stage's database with the constraints
+again and repaired on the extracted wires::
+
+   [INFO FLW-0940] extracted, constraints read again: setup WNS -51.7 ps TNS -707.7 ps at slow, hold WNS -36.4 ps at fast
+   [INFO FLW-0943] 1174 nets with 1519 pins over 300 ps at slow on the extracted wires
+   [INFO FLW-0945] 126 repeaters half way to the far pins, 0 nets left as they are, 1048 with no point on the rows near their middle
+   [INFO FLW-0949] 10 clock nets with register pins over 62 ps at slow, each given clock buffers
+   [INFO FLW-0940] after setup and hold repair, new wires estimated: setup WNS 5.0 ps TNS 0.0 ps at slow, hold WNS 3.4 ps at fast
+   [INFO FLW-0947] 434 nets lose their wires: 417 on new, resized or moved cells, 17 more from the router's report
+
+Its detailed route stopped six minutes in with DRT-1231 (``Pin
+g_arrival\[6\].u_arrival.g_port\[0\].entry_status_q\[8\]$_SDFFCE_PP1P_/SE
+does not have access point``), on a branch of the scan enable that the ECO
+had not touched. A retry in the same session (commit fe35001) destroyed that
+net's wires (``net32117``) and ran the route again; the second attempt
+stopped the same way at ``g_arrival[0]``'s ``entry_status_q[1]/SE``
+(``net32059``), and the third ran to its end with 20,652 markers (9,871
+shorts and 8,940 LEF violations between nets, on M2 to M7): 37,519 after
+pass 0, 22,630 after pass 1 and 20,694 after pass 12, against 12,545 after
+pass 0 and none after pass 4 in run top 28's incremental route. A router run
+again in the session that raised the error does not give a usable route.
+The retry was reverted (commit 22ef9c9), the stage's stamp was removed from
+the build folder, and its database is not used: the stage reads
+``5_6_eco.odb``, which it does not change, so it can run again from there.
+
+Not run on this layout: the first routing ECO to a clean route, the second
+routing ECO, finishing and sign-off. The next attempt needs the nets of the
+pins without access points (at least ``net32117`` and ``net32059``) to lose
+their wires before the route, or the route run again in a session of its own.

@@ -644,7 +644,7 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - :doc:`home_31_columns`
    * - top 32
      - commit 37dac9f (column copies of the table state and the array bus), final bank views of run bank 12
-     - the whole top flow from synthesis (37,787 cells); placement, tree, global route (no overflow, 6 min), detailed route (20 markers after pass 12, 1 h 25 min on 14 threads), the Vt-swap ECO, the first routing ECO (see the record for where it stopped)
+     - the whole top flow from synthesis (37,787 cells); placement, tree, global route (no overflow, 6 min), detailed route (20 markers after pass 12, 1 h 25 min on 14 threads), the Vt-swap ECO; the first routing ECO stopped with DRT-1231 (a pin without access point), and a retry in the same session ended with 20,652 markers and is not kept
      - +0.31 at placement (met; route1_q of column 7 from port 1); +0.3 before global route; -116.0 on the global routes before repair, -151.5 after three rounds; -215.2 extracted after detailed route; -51.5 after the Vt swaps (60 endpoints: a route register's room into a clock gate, abort_slots, the ports' entries)
      - 0 at placement; -5,759 on the global routes before repair; -43,415 extracted after detailed route; -964.5 after the Vt swaps
      - +29.4 before global route; -11.9 on the global routes before repair; -30.0 after three rounds; -36.4 extracted (scan shift into the column copies, clocked late behind one central gate)
