@@ -35,8 +35,9 @@ yet been laid out to sign-off on the present RTL. Runs top 29 to 31 (records
 32 (record [home_32_copies](runs/home_32_copies.rst), commit 37dac9f) meets
 setup at placement, routes globally without overflow, is detail-routed with
 20 markers, and reads -51.5 ps setup and -36.4 ps hold on its extracted
-wires after the Vt-swap ECO; its routing ECOs, finishing and sign-off are
-still to run (see Status). The top's layout
+wires after the Vt-swap ECO; its first routing ECO stopped in detailed
+route, and its routing ECOs, finishing and sign-off are still to run (see
+Status). The top's layout
 figures below are therefore those of run top 28
 ([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)), the routed top of
 the earlier RTL (commit 581f82c) put through both routing ECOs, finished and
@@ -133,7 +134,11 @@ Open, each in `signoff/pending` where it is a sign-off item:
   with its central register in the middle of the band, so their clock is
   up to 270 ps late at FF. A gate for each column is not built yet. 1,519
   pins read over 300 ps of slew on the extracted wires, most on nets with
-  no row near their middle. The routing ECOs, finishing and sign-off of
+  no row near their middle. The first routing ECO repaired to +5.0 ps
+  setup and +3.4 ps hold on its estimate, but its detailed route stopped
+  with DRT-1231 (a scan-enable pin without access point, on a net it had
+  not touched); a retry in the same session ended with 20,652 markers and
+  was reverted (commit 22ef9c9). The routing ECOs, finishing and sign-off of
   this layout are still to run, so the top's layout figures in the table
   are of the earlier RTL. The routing ECO stages
   (`make eco-route-home`, `make eco-route2-home`) stay in the flow's chain.
