@@ -104,8 +104,8 @@ functional mode), each seen to fail on a bad input, the top's IR (1.63% VDD
 and 1.88% VSS at sign-off, runs top 21 and 25),
 the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
 +0.31 ps in run top 32 on the present RTL, against -56 ps), and CI from an
-empty build folder (11 minutes 34 seconds on commit 37dac9f, 19 passed;
-9 minutes 35 seconds on commit 3f7524f).
+empty build folder (8 minutes 38 seconds on commit feb4899, 19 passed;
+11 minutes 34 seconds on commit 37dac9f).
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
