@@ -192,8 +192,10 @@ Victim buffer
 The victim buffer has four entries of line, mode and slot vector. An entry is
 filled at a decision that takes a victim, and only if the victim has an open
 slot. Its slots are masked with the live ``retiring`` vector every cycle, and
-an entry whose slots have all retired is dropped. Every lookup compares its
-line with the buffer's entries as it does with the tracker's.
+an entry whose slots have all retired is dropped, unless a drain of it issues
+in that cycle or is in flight: such an entry stays valid, and is not filled
+again, until that drain's write releases it. Every lookup compares its line
+with the buffer's entries as it does with the tracker's.
 
 A drain reads both signature rows of the entry's line (``h0`` in sig0, ``h1``
 in sig1), ORs in the entry's slots (write-set bits for a writer entry,

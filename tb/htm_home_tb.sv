@@ -1867,6 +1867,7 @@ module htm_home_tb;
       end
       for (int bank = 0; bank < BANKS; bank++) two_victims(bank);
       recycle();
+      for (int bank = 0; bank < BANKS; bank++) victim_refill_during_drain(bank, 3 + bank % 3);
 
       evict_burst();
       recycle();
@@ -2140,6 +2141,61 @@ module htm_home_tb;
       settle();
       for (int i = 0; i < WAYS; i++) expect_handle(reads[i], M_NACKS, $sformatf("two victims in bank %0d, read of line %0d of the second set by a younger slot", bank, i));
       if (pulse_count[y] != 0) fail($sformatf("two victims in bank %0d: older writer aborted", bank));
+    endtask
+
+    // A victim-buffer entry whose last slot starts retiring in the cycle its drain issues stays
+    // taken until that drain's write. X holds all four ways of set A and W writes all four of
+    // set B. Y's read of a fifth line of A moves X to the buffer, X's commit follows while that
+    // drain is taken, and W's write of a fifth line of B moves W to the buffer as a writer. A
+    // younger Q's write of any line of B must then be NACKed, never granted.
+    task victim_refill_during_drain(int bank, int commit_at);
+      int x;
+      int y;
+      int w;
+      int q;
+      int h;
+      int status;
+      int handles[WAYS];
+      bit [34:0] set_a[WAYS + 1];
+      bit [34:0] set_b[WAYS + 1];
+      bit [15:0] age;
+      longint base;
+      take_slot(x);
+      take_slot(y);
+      take_slot(w);
+      take_slot(q);
+      age = new_age(64);
+      set_a[0] = fresh_line(bank, 61);
+      set_b[0] = fresh_line(bank, 62);
+      for (int i = 1; i <= WAYS; i++) begin
+        set_a[i] = make_line(bank, line_set(set_a[0]), 61 + 16 * i + 4096 * (i + 1));
+        set_b[i] = make_line(bank, line_set(set_b[0]), 62 + 16 * i + 4096 * (i + 1));
+      end
+      for (int i = 0; i < WAYS; i++) handles[i] = push(0, OP_READ, x, age, set_a[i], cycle + 1 + i);
+      settle();
+      for (int i = 0; i < WAYS; i++) expect_handle(handles[i], M_GRANT, $sformatf("refill during drain, bank %0d: read of line %0d of set A", bank, i));
+      for (int i = 0; i < WAYS; i++) handles[i] = push(0, OP_WRITE, w, age + 16'd20, set_b[i], cycle + 1 + i);
+      settle();
+      for (int i = 0; i < WAYS; i++) expect_handle(handles[i], M_GRANT, $sformatf("refill during drain, bank %0d: write of line %0d of set B", bank, i));
+      wait_cycles(30);
+      base = cycle + 1;
+      h = push(0, OP_READ, y, age + 16'd10, set_a[WAYS], base);
+      handles[0] = push(1, OP_COMMIT, x, age, '0, base + commit_at);
+      handles[1] = push(0, OP_WRITE, w, age + 16'd20, set_b[WAYS], base + commit_at + 2);
+      settle();
+      expect_handle(h, M_GRANT, $sformatf("refill during drain, bank %0d: read of a fifth line of set A", bank));
+      expect_handle(handles[0], M_COMMITTED, $sformatf("refill during drain, bank %0d: commit of the victim's slot", bank));
+      expect_handle(handles[1], M_GRANT, $sformatf("refill during drain, bank %0d: write of a fifth line of set B", bank));
+      wait_cycles(60);
+      pulse_count[w] = 0;
+      for (int i = 0; i <= WAYS; i++) begin
+        single(q % 2, OP_WRITE, q, age + 16'd30, set_b[i], status);
+        if (status < 0 || !M_NACKS[status])
+          fail($sformatf("refill during drain, bank %0d, commit %0d cycles after the fifth read: younger write of line %0d of set B answered %s, expected a NACK",
+                         bank, commit_at, i, status < 0 ? "nothing" : status_name(3'(status))));
+      end
+      if (pulse_count[w] != 0) fail($sformatf("refill during drain, bank %0d: older writer aborted", bank));
+      recycle();
     endtask
 
     task behind_victim(bit holder_writes, bit requester_writes, bit holder_older, int trial, string what,

@@ -80,12 +80,17 @@ module htm_bank_victim_buffer
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic do_fill;
     logic do_release;
+    logic do_issue;
     logic slots_gone;
     logic slots_update;
 
+    // An entry whose slots have all retired is dropped only while no drain of it is issued
+    // or in flight: from its issue to its release the entry stays valid, so no fill takes it
+    // and the release clears the entry that the drain read.
     assign do_fill = fill_valid && fill_select[index];
     assign do_release = release_valid && release_index == INDEX_BITS'(index);
-    assign slots_gone = valid[index] && !draining[index] && (slots[index] & ~retiring) == '0;
+    assign do_issue = drain_issue && drain_index == INDEX_BITS'(index);
+    assign slots_gone = valid[index] && !draining[index] && !do_issue && (slots[index] & ~retiring) == '0;
     assign slots_update = do_fill || (valid[index] && (slots[index] & retiring) != '0);
 
     always_ff @(posedge clk) begin
@@ -95,7 +100,7 @@ module htm_bank_victim_buffer
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n || do_fill || do_release || (drain_issue && drain_index == INDEX_BITS'(index))) begin
+      if (!rst_n || do_fill || do_release || do_issue) begin
         draining[index] <= rst_n && !do_fill && !do_release;
       end
     end
