@@ -299,23 +299,6 @@ utl::info FLW 947 "[dict size $reroute] nets lose their wires: $from_cells on ne
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
 
-# Detailed route of the nets without wires, with the route stage's options
-set arguments {}
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_7_eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 {*}$arguments
-if {![design_is_routed]} {
-  utl::error FLW 948 "nets left unrouted by the ECO's detailed route"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Detailed route of the nets without wires, in a session of its own, which writes 5_route.odb
+source flow/htm_home/eco_route_common.tcl
+eco_detailed_route 5_7_eco_route $::env(REPORTS_DIR)/5_7_eco_route_drc.rpt $::env(RESULTS_DIR)/maze_eco.log

@@ -197,12 +197,5 @@ if {[info exists ::env(ECO_ROUTE2_DRY_RUN)] && $::env(ECO_ROUTE2_DRY_RUN) == 1} 
   exit
 }
 eco_legalize_changed $before
-eco_reroute $before $clock_nets $::env(REPORTS_DIR)/5_7_eco_route_drc_round1.rpt $::env(REPORTS_DIR)/congestion_eco_route2.rpt \
-  $::env(REPORTS_DIR)/5_8_eco_route2_drc.rpt $::env(RESULTS_DIR)/maze_eco2.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+eco_reroute $before $clock_nets $::env(REPORTS_DIR)/5_7_eco_route_drc_round1.rpt $::env(REPORTS_DIR)/congestion_eco_route2.rpt
+eco_detailed_route 5_8_eco_route2 $::env(REPORTS_DIR)/5_8_eco_route2_drc.rpt $::env(RESULTS_DIR)/maze_eco2.log

@@ -1,6 +1,7 @@
-# Procedures of the top's routing ECOs, sourced by flow/htm_home/eco_route2.tcl
+# Procedures of the top's routing ECOs, sourced by flow/htm_home/eco_route2.tcl and, for its
+# detailed route, by flow/htm_home/eco_route.tcl
 #
-# flow/htm_home/eco_route.tcl, the first routing ECO, holds the same steps inline; it is an input
+# flow/htm_home/eco_route.tcl, the first routing ECO, holds the other steps inline; it is an input
 # of its stage, whose result the second ECO reads, and takes these procedures when it next runs.
 
 proc eco_report_slack {when} {
@@ -143,10 +144,10 @@ proc eco_legalize_changed {before} {
 }
 
 # Every signal net on a new, resized or moved cell, the nets named in extra_nets and the nets
-# in the router's report (marker_report) lose their wires; the global router routes them incrementally (ended here,
-# after global_route -start_incremental before the edits) and the detailed router routes what
-# has no wire, with the route stage's options.
-proc eco_reroute {before extra_nets marker_report congestion_report drc_report maze_log} {
+# in the router's report (marker_report) lose their wires, and the global router routes them
+# incrementally (ended here, after global_route -start_incremental before the edits); the
+# detailed router then routes what has no wire (eco_detailed_route).
+proc eco_reroute {before extra_nets marker_report congestion_report} {
   set block [ord::get_db_block]
   set reroute [dict create]
   foreach name $extra_nets {
@@ -193,19 +194,50 @@ proc eco_reroute {before extra_nets marker_report congestion_report drc_report m
   utl::info FLW 755 "[dict size $reroute] nets lose their wires: $from_cells on new, resized or moved cells or changed by the ECO, [expr {[dict size $reroute] - $from_cells}] more from the router's report ([lmap name $marker_nets {string range $name 4 end}])"
 
   global_route -end_incremental -congestion_report_file $congestion_report
+}
 
-  set arguments {}
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  detailed_route -output_drc $drc_report -output_maze $maze_log \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 {*}$arguments
-  if {![design_is_routed]} {
-    utl::error FLW 756 "nets left unrouted by the ECO's detailed route"
+# Detailed route of the nets without wires, fillers and the stage's 5_route.odb, in a session of
+# its own (flow/htm_home/eco_detailed_route.tcl) from the database as it stands, written as
+# <stem>_unrouted.odb. The router can stop with DRT-1231 (a pin without access point) on a net
+# that the ECO did not touch: run top 32's first routing ECO stopped so six minutes into its
+# route, at a flop's SE pin on the scan enable. The route then starts again in a new session
+# from the same database, with the nets on the pins so far named losing their wires too, up to
+# five attempts; a detailed route retried in the session that it stopped in ended with 20,652
+# markers. Any other failure stops the stage. Each attempt has its own log.
+proc eco_detailed_route {stem drc_report maze_log} {
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/${stem}_unrouted.sdc
+  set ::env(ECO_DR_DB) ${stem}_unrouted.odb
+  set ::env(ECO_DR_SDC) ${stem}_unrouted.sdc
+  set ::env(ECO_DR_REPORT) $drc_report
+  set ::env(ECO_DR_MAZE) $maze_log
+  file delete $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route.sdc
+  set pins {}
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set ::env(ECO_DR_PINS) $pins
+    set log $::env(LOG_DIR)/${stem}_drt$attempt.log
+    utl::info FLW 805 "detailed route attempt $attempt in a session of its own, log $log"
+    set failed [catch {exec {*}$::env(OPENROAD_CMD) -no_splash flow/htm_home/eco_detailed_route.tcl >& $log} message]
+    set channel [open $log]
+    set output [read $channel]
+    close $channel
+    if {!$failed} {
+      if {![file exists $::env(RESULTS_DIR)/5_route.odb]} {
+        utl::error FLW 806 "detailed route attempt $attempt ended without writing 5_route.odb (log $log)"
+      }
+      utl::info FLW 807 "detailed route attempt $attempt routed the ECO (log $log)"
+      return
+    }
+    if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      utl::error FLW 808 "detailed route attempt $attempt failed (log $log): [string range $message 0 300]"
+    }
+    if {$pin in $pins} {
+      utl::error FLW 809 "detailed route attempt $attempt stopped again on $pin without access point, whose net had lost its wires (log $log)"
+    }
+    utl::info FLW 810 "detailed route attempt $attempt stopped on $pin without access point; its net loses its wires in the next attempt"
+    lappend pins $pin
   }
+  utl::error FLW 811 "five detailed route attempts stopped with DRT-1231 on $pins"
 }
 
 # Ohms per um of each routing layer, from the extraction rules' resistance tables (the first

@@ -4,7 +4,11 @@
 # another abstract, and is passed on to the flow's config.
 BANK_DIR ?= build/htm_bank
 
-home_floorplan_inputs = build/htm_home/synth.stamp build/htm_home/bank_outline.lef \
+# The floorplan follows the synthesized netlist's content rather than the synthesis stamp: the
+# top's synthesis reads the bank's RTL, which it elaborates only for the bank's ports, so a change
+# inside the bank reruns the top's synthesis but leaves its netlist, and the stages after it, as
+# they are.
+home_floorplan_inputs = build/htm_home/1_synth.v build/htm_home/bank_outline.lef \
 	flow/htm_home/floorplan.mk flow/htm_home/outline.tcl flow/htm_home/macros.tcl \
 	flow/htm_home/bumps.tcl flow/htm_home/pdn.tcl flow/htm_home/parasitics.tcl \
 	flow/htm_home/flow.sdc flow/common/scan_insert.tcl flow/htm_home/taps.tcl
@@ -97,7 +101,8 @@ home_lefs_aside = mkdir -p build/htm_home/objects/aside && \
 # the flow's extraction leaves room for the difference between the two. A repeater drives up to
 # three quarters of its net's wire (flow/htm_home/eco_route.tcl): in run top 26's first ECO a BUFx4f
 # drove 50.7 fF of it with 118 ps of delay, so the repeaters are BUFx12f.
-home_eco_route_inputs = build/htm_home/eco.stamp flow/htm_home/eco_route.tcl flow/htm_home/onto_rows.tcl \
+home_eco_route_inputs = build/htm_home/eco.stamp flow/htm_home/eco_route.tcl flow/htm_home/eco_route_common.tcl \
+	flow/htm_home/eco_detailed_route.tcl flow/htm_home/onto_rows.tcl \
 	flow/htm_home/grt_layers.tcl flow/htm_home/clock_slew.tcl flow/htm_home/flow.sdc constraints/htm_home/func.sdc \
 	build/htm_home/reports/5_route_drc.rpt
 home_eco_route_run = NUM_CORES=$(HOME_ROUTE_CORES) run RUN_SCRIPT=flow/htm_home/eco_route.tcl ECO_SLEW_TARGET=300 \
@@ -123,6 +128,7 @@ home_eco_route_keep = cp build/htm_home/5_route.odb build/htm_home/5_7_eco_route
 # extraction (flow/htm_home/eco_extract.tcl) and the clock leaves' moves (flow/htm_home/eco_hang.tcl)
 # run ahead of it, each in a session of its own.
 home_eco_route2_inputs = build/htm_home/eco_route.stamp flow/htm_home/eco_route2.tcl flow/htm_home/eco_route_common.tcl \
+	flow/htm_home/eco_detailed_route.tcl \
 	flow/htm_home/eco_extract.tcl flow/htm_home/eco_hang.tcl flow/htm_home/onto_rows.tcl flow/htm_home/grt_layers.tcl flow/htm_home/clock_slew.tcl \
 	flow/htm_home/flow.sdc constraints/htm_home/func.sdc
 HOME_ECO_PORT_SKEW_TARGET := 40
