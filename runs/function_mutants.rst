@@ -344,3 +344,18 @@ that commit, and a run with coverage alone). Its survivors are the signature
 reads of ``u_bank4``, the drain row of ``u_bank6``, the test pin of
 ``u_bank4``'s root gate and the four control survivors of banks 1, 2 and 4
 listed above; none lies in the new copies.
+
+Victim buffer held from a drain's issue to its release
+------------------------------------------------------
+
+Commit 7cfbfb1 keeps a victim-buffer entry valid in the cycle its drain issues,
+and the ``hazards`` run adds the case that needed it in every bank. CI on
+commit 4b8f5ab (``signoff run --only lock,design,bench,coverage,mutants`` at
+both levels) passes both bars at both levels. The bank's ten survivors are the
+ten bank survivors listed above: MBIST mismatch, the first-row bit, row 0xC3,
+row 91, entry 2's retiring bits, the victim way, the drain flag, the array
+request registers, the drain candidate and the finished flag. The top's seven
+are the signature reads of ``u_bank4``, the drain row of ``u_bank6``, the test
+pin of ``u_bank4``'s root gate, and four control survivors: the cycle-4 read
+flags of ``u_bank2``, the engine's busy term of ``u_bank4``, the second-row
+compare of ``u_bank2`` and the drain candidate of ``u_bank1``.
