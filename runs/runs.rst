@@ -192,6 +192,16 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - sign-off's DRC passes
      - as bank 8; power 36.995 mW
      - :doc:`home_29_port_stage`
+   * - bank 13
+     - commit 7cfbfb1 (a victim-buffer entry held from its drain's issue to the release), built at commit 4b8f5ab
+     - the whole bank flow from synthesis to GDS and views in 62 min on 8 threads (detailed route 46 min, 0 violations; Vt-swap ECO: 87 cells, from -17.4 ps extracted); ``signoff run --record`` at commit 42d3461: SIGNOFF PASS, 27 checks, 1,804 s at ``-j 3``. The north-edge pins come out in another order than run bank 12's, since the pin placer follows the placement, so the top is laid out again from its floorplan
+     - +12.0 (sign-off)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - sign-off's DRC passes
+     - 3,448.9 of cells at sign-off, 20,294 cells at synthesis; power 37.011 mW
+     - :doc:`home_33_victim_buffer`
    * - top 1 (grid, stand-in bank)
      - not applicable
      - floorplan and IR analysis of the top grid
