@@ -23,12 +23,13 @@ Figures come from the runs named, recorded in [runs/](runs/runs.rst).
 The RTL changed after the last layouts: every request is now checked in the
 transaction table in the cycle after it is taken (commits 9c93a77, b4454f3,
 78dacba and 89f40be), the register port's core side answers only the
-access that it ran (commit cd6098e), and each column's two banks take the
-table state and the array bus from copies of their own (commit 37dac9f). The
-bank's RTL did not change. Run bank
-12 rebuilt the bank from an empty build folder at commit 0ca7cf7 on this RTL
-and bench and signs off with SIGNOFF PASS (`signoff run --record`,
-`runs/signoff.csv`), with the figures of runs bank 8 to 11. The top has not
+access that it ran (commit cd6098e), each column's two banks take the
+table state and the array bus from copies of their own (commit 37dac9f), and
+a victim-buffer entry in the bank stays valid from its drain's issue to the
+drain's release (commit 7cfbfb1). Run bank 13 rebuilt the bank on this RTL
+and bench and signs off with SIGNOFF PASS (`signoff run --record` at commit
+42d3461, `runs/signoff.csv`; record
+[home_33_victim_buffer](runs/home_33_victim_buffer.rst)). The top has not
 yet been laid out to sign-off on the present RTL. Runs top 29 to 31 (records
 [home_29_port_stage](runs/home_29_port_stage.rst) and
 [home_31_columns](runs/home_31_columns.rst)) stopped at global route. Run top
@@ -53,9 +54,9 @@ are estimates.
 | request to response without contention | at most 12 cycles | 11 (as before the new port stage; 10 in the RTL of run top 17) | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
 | top setup at SS after placement | no worse than -56 ps | met on the present RTL: +0.31 ps (TNS 0) with the column copies, worst from `u_port1.wait_count_q[0]` to column 7's route register (run top 31 without the copies: -116.4 ps; earlier RTL: -25.8 ps in run top 20) | top 32, [home_32_copies](runs/home_32_copies.rst) |
-| bank setup / hold at sign-off | 0 at SS and FF, both modes | +10.7 ps SS / +9.6 ps FF (after the Vt-swap ECO) | bank 8, `signoff run` |
+| bank setup / hold at sign-off | 0 at SS and FF, both modes | +12.0 ps SS / +8.4 ps FF (after the Vt-swap ECO; run bank 12 on the earlier bank RTL: +10.7 ps / +9.6 ps) | bank 13, `signoff run` |
 | top setup / hold | 0 at SS and FF | hold **met** at SS, TT and FF in both modes (+5.9 ps at FF); setup **not met**: -35.2 ps at SS on 3 of 18,897 endpoints (45.1 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing with joined parasitics -83.2 ps setup at slow (into the banks) and +5.9 ps hold at fast (see Status); run top 26: -41.7 ps on 6 and +6.0 ps | top 28, `signoff run`, `make flat` |
-| bank size | about 22,000 placed instances | 17,817 logic cells, 19,602 at synthesis | bank 8 |
+| bank size | about 22,000 placed instances | 20,294 cells at synthesis (run bank 13); 17,817 logic cells and 19,602 at synthesis in run bank 8 | bank 13, bank 8 |
 | top size | 12,000 planned, 24,000 limit | 36,721 cells at synthesis with the present RTL, 33,501 without buffers and ties, which is what the size bar of 36,000 counts (35,304 with the RTL of runs top 20 to 28), **over the plan** | `signoff run --only size`, commit 89f40be |
 | bank utilization | 53% at the start | 52.9% on the floorplan, 56% routed | bank 8, `make check-utilization` |
 | top channels | at most 12 um | 11.856 to 11.904 um; outline 632.88 x 316.44 um; the channels hold no cells | top 15, `make check-utilization` |
@@ -63,25 +64,26 @@ are estimates.
 | SLVT cells | at most 35% | bank 1.18%, top 2.93% (final, after the ECOs) | bank 9, top 28, `make check-vt` |
 | gated flops | at least 95% | bank 100% (97.0% behind inferred gates), top 97.17% (final) | bank 9, top 28, `make check-gating` |
 | idle and partial-load power | at most 15% and 40% of full load | bank 0.4% and 38.7%, met (final bank of run bank 11, activity of the frozen RTL; 45.3% with earlier RTL); top 26.3% and 41.4%, **not met** (final top of run top 28 with extracted wires, as runs top 25 and 26: 19.33 mW of cells at full load, of it 9.25 mW clock; the clock takes 3.84 of the 5.08 mW at idle; run top 17, older RTL: 30.3% and 45.1%) | `make power`, bank 11, top 25 |
-| full-load power | (3 mW per enabled SRAM) | bank 37.30 mW, 33.41 mW of it in the SRAMs; top 315.5 mW with each bank at its own run's figure | bank 8, top 28, `signoff run` |
+| full-load power | (3 mW per enabled SRAM) | bank 37.011 mW at sign-off of run bank 13; bank 37.30 mW in run bank 8, 33.41 mW of it in the SRAMs; top 315.5 mW with each bank at its own run's figure | bank 8, top 28, `signoff run` |
 | MBIST on all 48 macros | passes | passes on RTL, the synthesized and final bank netlists, and the final top netlist with the final banks | bench `registers`, `signoff` gatesim (bank 8, top 17) |
 | four-state run | no control output unknown after reset | 0 unknown in 438,460 checks | `make sim-fourstate` |
 | scan shift | every chain shifts | bank: both chains pass on the final netlist of run bank 7, and again in the top's run on those of run bank 8; top: all 19 chains (4,436 shift cycles) pass on the final top of run top 28 with the final banks of run bank 11 | `make sim-scan-bank`, `make sim-scan-home` |
 | coverage | 90% of lines and branches | top 99.8% / 99.7%, bank 99.7% / 99.7% | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | both levels pass on the present RTL and bench (CI on commits 83f3a30 and 3f7524f; bank also in run bank 12's sign-off). The top's survivor in the new table check (slot 22's close taken from port 1's check of another slot) on commit 89f40be is now caught on a copy of the table by the `hazards` run's aborted, unclosed slots | [function_mutants](runs/function_mutants.rst), [home_29_port_stage](runs/home_29_port_stage.rst) |
+| mutants | 26 of 30 and 14 of 20 | both levels pass on the present RTL and bench (CI on commit 4b8f5ab; bank also in run bank 13's sign-off; every survivor is listed in the record). The top's survivor in the new table check (slot 22's close taken from port 1's check of another slot) on commit 89f40be is now caught on a copy of the table by the `hazards` run's aborted, unclosed slots | [function_mutants](runs/function_mutants.rst), [home_29_port_stage](runs/home_29_port_stage.rst) |
 | protocol models | checked before the RTL | 13 of 13 variants as expected | `make model` |
 | top clock tree | balanced against the bank's published latency | top registers 552 to 610 ps at SS (p10 to p90 563 to 581 ps), delayed at the port to the banks' registers | top 15, record "Top 13 to 17" |
-| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 12 with `--record` at commit 0ca7cf7, power 36.995 mW; run bank 11 on the earlier bench, 37.27 mW); top: **not signed off**, and not laid out on the present RTL; on the earlier RTL, run top 28's one whole run (4,830 s for its longest group, DRC on 410 windows): lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power (315.5 mW), RTL, exceptions, constrained, SDC, LVS trace, IR (1.634% VDD, 1.881% VSS), DRC, mutants, levels and goals pass: SIGNOFF FAIL, 25 passed; routing failed only on its stale pending row (no marker left; the row is removed and the group was run again alone, see Status); slack, electrical and clocks are open, each in `signoff/pending` | bank 11, top 28 |
+| sign-off | SIGNOFF PASS at both levels | bank: **SIGNOFF PASS**, 27 checks (run bank 13 with `--record` at commit 42d3461 on the present RTL, power 37.011 mW, 1,804 s at `-j 3`; run bank 12 on the earlier bank RTL, 36.995 mW); top: **not signed off**, and not laid out on the present RTL; on the earlier RTL, run top 28's one whole run (4,830 s for its longest group, DRC on 410 windows): lock, size, design, structure, placement, bench, crossings, equivalence, coverage, grid, parasitics, corners, macros, gate-level bench, power (315.5 mW), RTL, exceptions, constrained, SDC, LVS trace, IR (1.634% VDD, 1.881% VSS), DRC, mutants, levels and goals pass: SIGNOFF FAIL, 25 passed; routing failed only on its stale pending row (no marker left; the row is removed and the group was run again alone, see Status); slack, electrical and clocks are open, each in `signoff/pending` | bank 13, top 28 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 37dac9f. Commit a24d916 changed the top's port
+The RTL is frozen at commit 7cfbfb1. Commit a24d916 changed the top's port
 stage, table and register port from the RTL of commit 581f82c (the RTL of runs
 top 20 to 28) for failing tests and placement reports named in their commits.
 Commit 37dac9f gave each column's two banks their own copies of the table
 state (`retiring`, `overflowed`) and of the register block's array bus, for
-the global-route reports of run top 31 named in it; the bank's RTL did not
-change. A later RTL change needs a reason from a timing or power report, a
+the global-route reports of run top 31 named in it. Commit 7cfbfb1 changed
+the bank's victim buffer for a failing bench case named in it (a younger
+write granted on a line that an older open transaction had written). A later RTL change needs a reason from a timing or power report, a
 review finding or a failing test, named in its commit.
 
 ## Status
@@ -91,7 +93,7 @@ levels with `TRACKER_WAYS = 4`, the twelve-run bench with coverage and
 mutants at the bars, the constraints of both levels and modes with the top's
 clock-domain crossings listed, the bank's flow to GDS with its clock tree and
 a Vt-swap timing ECO on the routed database, the bank's sign-off (`signoff
-run`: SIGNOFF PASS, runs bank 8 to 12, run bank 12 on the present RTL and
+run`: SIGNOFF PASS, runs bank 8 to 13, run bank 13 on the present RTL and
 bench), the bank's power ratios (idle 0.4%,
 partial 38.7%, run bank 11), the bank's timing views one corner a session,
 the top's flow to GDS on the earlier RTL (run top 23 from an empty build folder; run top 28:
