@@ -42,3 +42,35 @@ route in OpenROAD sessions of its own (``flow/htm_home/eco_detailed_route.tcl``)
   then 1,990, 1,198, 282, 147, 106, 67, 64 and 64. It was stopped in its tenth pass, at
   28 GB, to give the memory to run top 33's detailed route, since that layout replaces this one.
   The retry in one session of the earlier run had ended with 20,652 markers after twelve passes.
+
+Run top 33
+----------
+
+The top's RTL (commit 37dac9f) did not change, and its synthesized netlist with the new bank RTL
+is byte-identical to run top 32's. Run bank 13's pins lie in another order, so the top was laid
+out again from its floorplan with run bank 13's views (``make eco-home`` at commit 42d3461, in a
+build folder of its own, the bank's folder shared):
+
+- Placement: -108.87 ps (TNS -500.2 ps), against the goal of -56 ps (run top 32: +0.31 ps). The
+  worst path runs from ``u_table.g_slot[19].pulse_q`` to the output ``abort_slots[19]``: the
+  register's QN drives 15.7 fF at 250 ps of slew, and the path arrives at 576.9 ps against
+  468.0 ps required (610 ps of output budget).
+- Tree: 6,849 hold buffers (run top 32: 6,336). The banks' clock pins can be reached at 322 ps
+  at the earliest, against the 267 ps that run bank 13's 263 ps insertion asks, so the top's
+  registers are delayed by three buffers at the port: 542 to 595 ps at SS (mean 579 ps), 333 to
+  375 ps at FF.
+- Before global route: -113.5 ps after the long-wire repair, -4.6 ps and +28.8 ps hold after
+  setup and hold repair.
+- Global route: no overflow, 1,589,812 um; the stage took 32.5 min. Before repair -193.0 ps
+  (TNS -8,638.7 ps) and hold -38.4 ps; after the three rounds -194.2 / +8.7, -146.0 / -19.3
+  and -57.4 / +17.6 ps (run top 32: -151.5 / -30.0 ps).
+- Detailed route: 1 h 24 min 39 s on 14 threads, 30.0 GB peak, 1,447,001 um. The violations
+  after each of the twelve passes: 54,473, 16,981, 13,953, 1,384, 389, 81, 19, 16, 16, 6, 6, 6.
+  The 6 markers are 3 shorts, 2 metal spacings and one end-of-line spacing.
+- Extracted: setup -165.3 ps (TNS -23,322.6 ps), hold +8.7 ps (run top 32: -215.2 ps and
+  -36.4 ps).
+- Vt-swap ECO: 1,469 swaps, 688 of them drivers of pins over the slew limit. Its session read
+  -18.8 ps (TNS -34.8 ps) on the same wires. The hold step, which reads the constraints again,
+  reads -33.7 ps (TNS -78.4 ps) and +7.6 ps hold on 0 endpoints, so no cell was slowed.
+
+Its routing ECOs, finishing and sign-off are still to run.

@@ -662,3 +662,13 @@ gives the first 12 hex digits of the SHA-256 of ``rtl/bank/*.sv`` and
      - 20 markers after detailed route
      - 6,336 hold buffers at the tree; the busiest cut of the band carries 1,880 nets (run top 31: 2,282); 1,519 pins over 300 ps of slew on the extracted wires before the routing ECO
      - :doc:`home_32_copies`
+   * - top 33
+     - top commit 37dac9f, bank commit 7cfbfb1 (the same top netlist as run top 32), views of run bank 13
+     - the top flow again from its floorplan, since run bank 13 moved the bank's pins: placement, tree, global route (no overflow), detailed route (6 markers after pass 12, 1 h 25 min on 14 threads), the Vt-swap ECO (1,469 swaps)
+     - -108.87 at placement (``abort_slots[19]``); -4.6 before global route; -193.0 on the global routes before repair, -57.4 after three rounds; -165.3 extracted after detailed route; -33.7 after the Vt swaps
+     - -500.2 at placement; -8,638.7 on the global routes before repair; -23,322.6 extracted; -78.4 after the Vt swaps
+     - +28.8 before global route; -38.4 on the global routes before repair; +17.6 after three rounds; +8.7 extracted; +7.6 after the Vt swaps
+     - 0 (1,589,812 um)
+     - 6 markers after detailed route
+     - 6,849 hold buffers at the tree; the top's registers delayed by three buffers at the port to meet the banks' clock pins (579 ps mean at SS)
+     - :doc:`home_33_victim_buffer`

@@ -30,14 +30,16 @@ drain's release (commit 7cfbfb1). Run bank 13 rebuilt the bank on this RTL
 and bench and signs off with SIGNOFF PASS (`signoff run --record` at commit
 42d3461, `runs/signoff.csv`; record
 [home_33_victim_buffer](runs/home_33_victim_buffer.rst)). The top has not
-yet been laid out to sign-off on the present RTL. Runs top 29 to 31 (records
-[home_29_port_stage](runs/home_29_port_stage.rst) and
-[home_31_columns](runs/home_31_columns.rst)) stopped at global route. Run top
-32 (record [home_32_copies](runs/home_32_copies.rst), commit 37dac9f) meets
-setup at placement, routes globally without overflow, is detail-routed with
-20 markers, and reads -51.5 ps setup and -36.4 ps hold on its extracted
-wires after the Vt-swap ECO; its first routing ECO stopped in detailed
-route, and its routing ECOs, finishing and sign-off are still to run (see
+yet been laid out to sign-off on the present RTL. Run bank 13 placed the
+bank's pins in another order than run bank 12, so run top 32 (record
+[home_32_copies](runs/home_32_copies.rst), commit 37dac9f, the top's present
+RTL) no longer fits the bank, and run top 33 (record
+[home_33_victim_buffer](runs/home_33_victim_buffer.rst)) laid the top out
+again from its floorplan with run bank 13's views: placement -108.9 ps (an
+`abort_slots` output), global route without overflow and -57.4 ps after its
+repair rounds, detailed route with 6 markers, -165.3 ps extracted and
+-33.7 ps setup and +7.6 ps hold after the Vt-swap ECO. Its routing ECOs,
+finishing and sign-off are still to run (see
 Status). The top's layout
 figures below are therefore those of run top 28
 ([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)), the routed top of
@@ -53,7 +55,7 @@ are estimates.
 | throughput | at least 1.95 requests per cycle | 1.987 (1.985 before requests were checked the cycle after they are taken) | bench `workload` |
 | request to response without contention | at most 12 cycles | 11 (as before the new port stage; 10 in the RTL of run top 17) | bench `latency` |
 | bank setup at SS after placement | no worse than -56 ps | met (placer +0.8 ps in run bank 6; -11.6 ps at global route in bank 8) | bank 6, bank 8 |
-| top setup at SS after placement | no worse than -56 ps | met on the present RTL: +0.31 ps (TNS 0) with the column copies, worst from `u_port1.wait_count_q[0]` to column 7's route register (run top 31 without the copies: -116.4 ps; earlier RTL: -25.8 ps in run top 20) | top 32, [home_32_copies](runs/home_32_copies.rst) |
+| top setup at SS after placement | no worse than -56 ps | **not met** with run bank 13's bank: -108.9 ps (TNS -500.2 ps) on the output `abort_slots[19]`, -4.6 ps after the repair before global route; met with run bank 12's bank on the same top netlist, +0.31 ps (TNS 0), worst from `u_port1.wait_count_q[0]` to column 7's route register (run top 32; run top 31 without the column copies: -116.4 ps) | top 33, top 32, [home_33_victim_buffer](runs/home_33_victim_buffer.rst) |
 | bank setup / hold at sign-off | 0 at SS and FF, both modes | +12.0 ps SS / +8.4 ps FF (after the Vt-swap ECO; run bank 12 on the earlier bank RTL: +10.7 ps / +9.6 ps) | bank 13, `signoff run` |
 | top setup / hold | 0 at SS and FF | hold **met** at SS, TT and FF in both modes (+5.9 ps at FF); setup **not met**: -35.2 ps at SS on 3 of 18,897 endpoints (45.1 ps in all; worst from the input `req0_valid` to a clock gate's enable through SLVT cells), with the functional mode's exception to the banks' `scan_in` (proved by `make check-scan-in`); flat timing with joined parasitics -83.2 ps setup at slow (into the banks) and +5.9 ps hold at fast (see Status); run top 26: -41.7 ps on 6 and +6.0 ps | top 28, `signoff run`, `make flat` |
 | bank size | about 22,000 placed instances | 20,294 cells at synthesis (run bank 13); 17,817 logic cells and 19,602 at synthesis in run bank 8 | bank 13, bank 8 |
@@ -104,46 +106,47 @@ and channels, port-register clocks, IR at 1.25 times, four-state and scan
 shift simulation, power ratios, flat timing, the banks' scan_in held in the
 functional mode), each seen to fail on a bad input, the top's IR (1.63% VDD
 and 1.88% VSS at sign-off, runs top 21 and 25),
-the placed setup goal at both levels (bank +21.0 ps in run bank 9, top
-+0.31 ps in run top 32 on the present RTL, against -56 ps), and CI from an
-empty build folder (8 minutes 38 seconds on commit feb4899, 19 passed;
-11 minutes 34 seconds on commit 37dac9f).
+the placed setup goal at the bank (+21.0 ps in run bank 9, against -56
+ps; the top's is open, see below), and CI from an empty build folder
+(10 minutes 47 seconds on commit 4b8f5ab, 19 passed; 8 minutes 38 seconds
+on commit feb4899).
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
 - The top on the present RTL. Requests are now checked in the table in the
   cycle after they are taken, with a check register and a wait queue in each
-  port (specification, Routing and Transaction table), and the register
-  port's core side answers only the access that it ran. The bench tests
-  both (cases A to D in `hazards`, the register reset in `resets`); they fail
-  on the earlier RTL and pass now. Runs top 29 to 31 stopped at global route
-  ([home_29_port_stage](runs/home_29_port_stage.rst),
-  [home_31_columns](runs/home_31_columns.rst)): first the route registers
-  sat in the middle of the north band, then, set over their columns (commit
-  1b337b6), the global routes read -485.9 ps before repair on nets from one
-  register in the middle to all eight banks, which cross a bank in one
-  piece. Commit 37dac9f gives each column copies of the table state and of
-  the register block's array bus, set above its pins. Run top 32
-  ([home_32_copies](runs/home_32_copies.rst)): placement +0.31 ps; global
-  route without overflow in 6 minutes (M2 to M6 at 0.10, commit 876f3e2;
-  the stock 0.25 still did not converge in a copy); -151.5 ps after the
-  global-route repair rounds, which each read worse after their reroute
-  than on their own estimate; detailed route 1 h 25 min, 20 markers;
-  extracted -215.2 ps (TNS -43.4 ns), -51.5 ps after the Vt-swap ECO on 60
-  endpoints (a route register's room into a clock gate, `abort_slots`, the
-  ports' entries into the far route registers). Hold -36.4 ps on scan-shift
-  paths into the column copies: each set of copies shares one clock gate
-  with its central register in the middle of the band, so their clock is
-  up to 270 ps late at FF. A gate for each column is not built yet. 1,519
-  pins read over 300 ps of slew on the extracted wires, most on nets with
-  no row near their middle. The first routing ECO repaired to +5.0 ps
-  setup and +3.4 ps hold on its estimate, but its detailed route stopped
-  with DRT-1231 (a scan-enable pin without access point, on a net it had
-  not touched); a retry in the same session ended with 20,652 markers and
-  was reverted (commit 22ef9c9). The routing ECOs, finishing and sign-off of
-  this layout are still to run, so the top's layout figures in the table
-  are of the earlier RTL. The routing ECO stages
-  (`make eco-route-home`, `make eco-route2-home`) stay in the flow's chain.
+  port (specification, Routing and Transaction table), the register port's
+  core side answers only the access that it ran, and a bank's victim-buffer
+  entry stays valid until its drain's release. The bench tests each (cases A
+  to D and the refill during a drain in `hazards`, the register reset in
+  `resets`); they fail on the earlier RTL and pass now. Runs top 29 to 31
+  stopped at global route ([home_29_port_stage](runs/home_29_port_stage.rst),
+  [home_31_columns](runs/home_31_columns.rst)); commit 37dac9f then gave each
+  column copies of the table state and of the register block's array bus.
+  Run top 32 ([home_32_copies](runs/home_32_copies.rst)) met setup at
+  placement (+0.31 ps) and routed with 20 markers, but read -51.5 ps setup
+  and -36.4 ps hold (scan shift into the column copies) after the Vt-swap
+  ECO. Its first routing ECO stopped with DRT-1231 (a scan-enable pin
+  without access point, on a net it had not touched). Since commit 4b8f5ab
+  the routing ECOs run their detailed route in OpenROAD sessions of their
+  own and start again after DRT-1231 with that pin's net unrouted; run top
+  32's first routing ECO then routed, down to 64 violations at its ninth
+  pass, before it was stopped for memory. Run bank 13 moved the bank's
+  pins, so run top 33 ([home_33_victim_buffer](runs/home_33_victim_buffer.rst))
+  laid the top out again from its floorplan on the same top netlist:
+  - placement -108.9 ps (TNS -500.2 ps), **not met** against -56 ps, on
+    `abort_slots[19]` from its slot's pulse register (the register's QN into
+    15.7 fF at 250 ps of slew); -4.6 ps after the repair before global route;
+  - 6,849 hold buffers at the tree; the banks' clock pins cannot be reached
+    as early as run bank 13's 263 ps insertion asks, so the top's registers
+    are delayed by three buffers at the port (579 ps mean at SS);
+  - global route without overflow (1,589,812 um); -193.0 ps before repair,
+    -57.4 ps and +17.6 ps hold after three rounds;
+  - detailed route 1 h 25 min on 14 threads, 30.0 GB, 6 markers;
+  - extracted -165.3 ps (TNS -23.3 ns), hold +8.7 ps; after 1,469 Vt swaps
+    -33.7 ps (TNS -78.4 ps) and hold +7.6 ps.
+  Its routing ECOs, finishing and sign-off are still to run, so the top's
+  layout figures in the table are of the earlier RTL.
 - The top's setup (record [home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)):
   -35.2 ps at SS on 3 endpoints at sign-off of run top 28 (run top 26:
   -41.7 ps on 6). The worst runs from the input `req0_valid` through SLVT
@@ -242,9 +245,10 @@ Verilog, and rumur for the protocol models (Debian package `rumur`).
 `build/` holds every result and may be a link to a cache folder.
 
 `make ci` runs its steps in groups side by side. From an empty build folder
-and an empty `HOME` (`.ci/run` on a fresh clone of commit 3f7524f) it took
-9 minutes 35 seconds, 19 passed, 0 failed, on the machine of run bank 12
-(10 minutes 19 seconds at commit 83f3a30 beside the top's global route; 23 minutes 15 seconds at commit 33923b5 on an
+and an empty `HOME` (`.ci/run` on a fresh clone of commit 4b8f5ab) it took
+10 minutes 47 seconds, 19 passed, 0 failed, beside run bank 13's detailed
+route (9 minutes 35 seconds at commit 3f7524f on the machine of run bank 12;
+10 minutes 19 seconds at commit 83f3a30 beside the top's global route; 23 minutes 15 seconds at commit 33923b5 on an
 earlier machine, beside the top's sign-off run). The twelve bench runs took
 17.3 s of simulation together on commit a24d916 (`signoff run --only bench`,
 beside the top's global route).
