@@ -73,4 +73,8 @@ build folder of its own, the bank's folder shared):
   -18.8 ps (TNS -34.8 ps) on the same wires. The hold step, which reads the constraints again,
   reads -33.7 ps (TNS -78.4 ps) and +7.6 ps hold on 0 endpoints, so no cell was slowed.
 
+The layout after the Vt-swap ECO (``make report-home STAGE=5_6_eco NUM_CORES=1``):
+
+.. image:: home_33_route.png
+
 Its routing ECOs, finishing and sign-off are still to run.
