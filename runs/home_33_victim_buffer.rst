@@ -77,4 +77,21 @@ The layout after the Vt-swap ECO (``make report-home STAGE=5_6_eco NUM_CORES=1``
 
 .. image:: home_33_route.png
 
-Its routing ECOs, finishing and sign-off are still to run.
+First routing ECO (``make eco-route-home``, commit dda6509):
+
+- Read again on the extracted wires: -33.7 ps (TNS -78.4 ps) and +7.6 ps hold. 915 nets with
+  1,203 pins over 300 ps of slew; 113 repeaters half way to the far pins, 801 nets with no row
+  point near their middle; 7 clock nets given clock buffers. After repair on the estimate:
+  +5.1 ps setup and +7.6 ps hold. 263 nets lost their wires (2 of them from the router's report).
+- Detailed route attempt 1 stopped with DRT-1231 at the start of the first pass, on the SE pin
+  of ``array_done_q[6]``, a flop that the ECO did not move, on ``net31789``, a 52-pin leaf net of
+  the scan enable. The detailed router raises DRT-1231 when a pin of a net in a worker's region
+  has no access point inside the worker's route box (``FlexDRWorker::initNet_term_helper``).
+  Without wires, the net's pins are reached in another way.
+- Attempt 2, with that net's wires destroyed, routed: 10,145, 677, 331, 40, 23, 23, 6 and 6
+  violations after passes 1 to 8. Its ninth pass, the first on stubborn tiles, grew to 44 GB and
+  was killed for memory (the kernel's OOM killer, beside the ECO's own session of about 5 GB), so
+  the stage failed. Since commit 09ba5e7 the first routing ECO stops after its eighth pass, as
+  the second already stops before that pass, and the stage runs again.
+
+Its finishing and sign-off are still to run.

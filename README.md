@@ -38,8 +38,10 @@ RTL) no longer fits the bank, and run top 33 (record
 again from its floorplan with run bank 13's views: placement -108.9 ps (an
 `abort_slots` output), global route without overflow and -57.4 ps after its
 repair rounds, detailed route with 6 markers, -165.3 ps extracted and
--33.7 ps setup and +7.6 ps hold after the Vt-swap ECO. Its routing ECOs,
-finishing and sign-off are still to run (see
+-33.7 ps setup and +7.6 ps hold after the Vt-swap ECO. Its first routing
+ECO routed to 6 violations but was killed for memory in its last pass and
+runs again; its second routing ECO, finishing and sign-off are still to run
+(see
 Status). The top's layout
 figures below are therefore those of run top 28
 ([home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)), the routed top of
@@ -144,9 +146,13 @@ Open, each in `signoff/pending` where it is a sign-off item:
     -57.4 ps and +17.6 ps hold after three rounds;
   - detailed route 1 h 25 min on 14 threads, 30.0 GB, 6 markers;
   - extracted -165.3 ps (TNS -23.3 ns), hold +8.7 ps; after 1,469 Vt swaps
-    -33.7 ps (TNS -78.4 ps) and hold +7.6 ps.
-  Its routing ECOs, finishing and sign-off are still to run, so the top's
-  layout figures in the table are of the earlier RTL.
+    -33.7 ps (TNS -78.4 ps) and hold +7.6 ps;
+  - first routing ECO: +5.1 ps and +7.6 ps on its estimate; its detailed
+    route reached 6 violations at pass 8 in its second session, but the
+    ninth pass (stubborn tiles) was killed for memory at 44 GB. The stage
+    now stops after pass 8 (commit 09ba5e7) and runs again.
+  Its second routing ECO, finishing and sign-off are still to run, so the
+  top's layout figures in the table are of the earlier RTL.
 - The top's setup (record [home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)):
   -35.2 ps at SS on 3 endpoints at sign-off of run top 28 (run top 26:
   -41.7 ps on 6). The worst runs from the input `req0_valid` through SLVT
