@@ -77,7 +77,7 @@ The layout after the Vt-swap ECO (``make report-home STAGE=5_6_eco NUM_CORES=1``
 
 .. image:: home_33_route.png
 
-First routing ECO (``make eco-route-home``, commit dda6509):
+First routing ECO (``make eco-route-home``, commit 42d3461):
 
 - Read again on the extracted wires: -33.7 ps (TNS -78.4 ps) and +7.6 ps hold. 915 nets with
   1,203 pins over 300 ps of slew; 113 repeaters half way to the far pins, 801 nets with no row
