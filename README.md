@@ -110,8 +110,8 @@ functional mode), each seen to fail on a bad input, the top's IR (1.63% VDD
 and 1.88% VSS at sign-off, runs top 21 and 25),
 the placed setup goal at the bank (+21.0 ps in run bank 9, against -56
 ps; the top's is open, see below), and CI from an empty build folder
-(10 minutes 47 seconds on commit 4b8f5ab, 19 passed; 8 minutes 38 seconds
-on commit feb4899).
+(12 minutes 12 seconds on commit 15cc852 beside the top's routing ECO, 19
+passed; 10 minutes 47 seconds on commit 4b8f5ab).
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
