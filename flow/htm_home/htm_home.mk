@@ -101,16 +101,17 @@ home_lefs_aside = mkdir -p build/htm_home/objects/aside && \
 # the flow's extraction leaves room for the difference between the two. A repeater drives up to
 # three quarters of its net's wire (flow/htm_home/eco_route.tcl): in run top 26's first ECO a BUFx4f
 # drove 50.7 fF of it with 118 ps of delay, so the repeaters are BUFx12f.
-# The router stops after its eighth pass (iteration 7): in run top 33 it reached 6 violations
-# there (10,145 after the first pass), and its ninth pass, the first on stubborn tiles, grew
-# to 44 GB and was killed for memory beside the ECO's own session. What is left is in the
-# router's report, whose nets the second routing ECO routes again.
+# The router stops after its eighth pass (iteration 7; -droute_end_iter counts the last pass
+# run, from 0): in run top 33 it reached 6 violations there (10,145 after the first pass), and
+# its ninth pass, the first on stubborn tiles, grew to 44 GB and was killed for memory beside
+# the ECO's own session, also with an end iteration of 8. What is left is in the router's
+# report, whose nets the second routing ECO routes again.
 home_eco_route_inputs = build/htm_home/eco.stamp flow/htm_home/eco_route.tcl flow/htm_home/eco_route_common.tcl \
 	flow/htm_home/eco_detailed_route.tcl flow/htm_home/onto_rows.tcl \
 	flow/htm_home/grt_layers.tcl flow/htm_home/clock_slew.tcl flow/htm_home/flow.sdc constraints/htm_home/func.sdc \
 	build/htm_home/reports/5_route_drc.rpt
 home_eco_route_run = NUM_CORES=$(HOME_ROUTE_CORES) run RUN_SCRIPT=flow/htm_home/eco_route.tcl ECO_SLEW_TARGET=300 \
-	ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLOCK_SLEW=62 ECO_ROUTE_SETUP_MARGIN=5 ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_END_ITERATION=8 \
+	ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLOCK_SLEW=62 ECO_ROUTE_SETUP_MARGIN=5 ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_END_ITERATION=7 \
 	RUN_LOG_NAME_STEM=5_7_eco_route
 .PHONY: eco-route-home
 eco-route-home: eco-home
