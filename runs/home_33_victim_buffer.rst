@@ -93,5 +93,11 @@ First routing ECO (``make eco-route-home``, commit 42d3461):
   was killed for memory (the kernel's OOM killer, beside the ECO's own session of about 5 GB), so
   the stage failed. Since commit 09ba5e7 the first routing ECO stops after its eighth pass, as
   the second already stops before that pass, and the stage runs again.
+- The second run of the stage (commit 09ba5e7, 13:19) repeated the same figures: attempt 1
+  stopped on the same SE pin, and attempt 2 gave the same counts after passes 1 to 8. With
+  ``-droute_end_iter 8`` the router still ran iteration 8, the stubborn-tiles pass, which grew
+  to 44 GB and was killed for memory again: the option names the last pass run, counted from 0.
+  Commit e054fe8 sets 7, and the stage was started a third time at 14:32. It had not ended at
+  this record's commit.
 
 Its finishing and sign-off are still to run.

@@ -149,8 +149,10 @@ Open, each in `signoff/pending` where it is a sign-off item:
     -33.7 ps (TNS -78.4 ps) and hold +7.6 ps;
   - first routing ECO: +5.1 ps and +7.6 ps on its estimate; its detailed
     route reached 6 violations at pass 8 in its second session, but the
-    ninth pass (stubborn tiles) was killed for memory at 44 GB. The stage
-    now stops after pass 8 (commit 09ba5e7) and runs again.
+    ninth pass (stubborn tiles) was killed for memory at 44 GB, twice (the
+    second time with an end iteration of 8, which still runs that pass).
+    The stage now ends with iteration 7, the eighth pass (commit e054fe8),
+    and had not finished its third run at this README's commit.
   Its second routing ECO, finishing and sign-off are still to run, so the
   top's layout figures in the table are of the earlier RTL.
 - The top's setup (record [home_28_eco_route2_mid](runs/home_28_eco_route2_mid.rst)):
